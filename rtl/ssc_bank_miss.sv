@@ -1,0 +1,365 @@
+module ssc_bank_miss
+  import ssc_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
+
+  input  logic                                    miss_start,
+  input  logic                                    flush_start,
+  input  logic                                    flush,
+  input  logic                                    request_store,
+  input  logic [TAG_BITS-1:0]                     request_tag,
+  input  logic [SET_BITS-1:0]                     request_set,
+  input  logic [1:0]                              request_word,
+  input  logic                                    write_buffer_empty,
+
+  input  logic [WAYS-1:0]                         select,
+  input  logic [WAYS-1:0]                         line_valid,
+  input  logic [WAYS-1:0]                         line_dirty,
+  input  logic [WAYS-1:0]                         line_speculative,
+  input  logic                                    lru,
+  output logic [SET_BITS-1:0]                     lookup_set,
+  output logic [1:0]                              lookup_word,
+
+  output logic                                    busy,
+  output logic                                    replay,
+  output logic                                    drop,
+  output logic                                    overflow,
+  output logic                                    load_served,
+  output logic [DATA_BITS-1:0]                    load_data,
+
+  input  logic [WAYS-1:0][1:0][DATA_BITS-1:0]     data_read,
+  input  logic [WAYS-1:0][27:0]                   tag_read,
+  output logic [3:0]                              data_enable,
+  output logic                                    data_write,
+  output logic [DATA_BITS-1:0]                    data_write_data,
+  output logic [WAYS-1:0]                         tag_enable,
+  output logic                                    tag_write,
+  output logic [27:0]                             tag_write_data,
+
+  output logic                                    install_valid,
+  output logic                                    clean_valid,
+  output logic                                    line_way,
+
+  input  logic                                    miss_ready,
+  input  logic                                    fill_valid,
+  input  logic [LINE_DATA_BITS-1:0]               fill_data,
+  input  logic                                    wb_ready,
+  output logic                                    miss_valid,
+  output logic [TAG_BITS+SET_BITS-1:0]            miss_line,
+  output logic                                    wb_valid,
+  output logic [TAG_BITS+SET_BITS-1:0]            wb_line,
+  output logic [LINE_DATA_BITS-1:0]               wb_data,
+  output logic                                    flushed,
+  output logic                                    link_idle
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    CHECK,
+    WAIT,
+    READ,
+    FILL,
+    INSTALL,
+    REPLAY,
+    SCAN,
+    DONE
+  } state_t;
+
+  state_t                state;
+  logic [SET_BITS-1:0]   set_index;
+  logic                  way;
+  logic [2:0]            step;
+  logic                  allocate;
+  logic                  writeback;
+  logic                  scanning;
+  logic                  read_copy;
+  logic                  fill_seen;
+  logic                  fill_arrived;
+  logic                  fill_expected;
+
+  logic [LINE_DATA_BITS-1:0] fill_line;
+  logic                  t_valid;
+  logic [TAG_BITS+SET_BITS-1:0] t_line;
+  logic [LINE_DATA_BITS-1:0]    t_data;
+  logic                  h_valid;
+  logic                  shift;
+
+  // victim choice
+  logic [WAYS-1:0] eligible;
+  logic            victim;
+  logic [WAYS-1:0] scan_dirty;
+  logic            conflict;
+  logic            send;
+
+  assign eligible = ~line_speculative;
+  assign scan_dirty = line_valid & line_dirty;
+
+  always_comb begin
+    if (eligible == 2'b11) begin
+      if (!line_valid[0]) begin
+        victim = 1'b0;
+      end else if (!line_valid[1]) begin
+        victim = 1'b1;
+      end else begin
+        victim = lru;
+      end
+    end else begin
+      victim = !eligible[0];
+    end
+  end
+
+  // a line still waiting in the writeback buffer must reach the L2 before it is read again
+  assign conflict = (h_valid && (wb_line == {request_tag, request_set}))
+                    || (t_valid && (t_line == {request_tag, request_set}));
+  assign send = (state == WAIT) && write_buffer_empty && !conflict && !(writeback && t_valid);
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      set_index <= '0;
+      way <= 1'b0;
+      step <= 3'd0;
+      allocate <= 1'b0;
+      writeback <= 1'b0;
+      scanning <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          step <= 3'd0;
+          if (miss_start) begin
+            state <= CHECK;
+            set_index <= request_set;
+            scanning <= 1'b0;
+          end else if (flush_start) begin
+            state <= SCAN;
+            set_index <= '0;
+            scanning <= 1'b1;
+          end
+        end
+
+        CHECK: begin
+          if (!(|eligible) && request_store) begin
+            state <= IDLE;
+          end else begin
+            state <= WAIT;
+            allocate <= |eligible;
+            way <= victim;
+            writeback <= (|eligible) && line_valid[victim] && line_dirty[victim];
+          end
+        end
+
+        WAIT: begin
+          if (send) begin
+            state <= writeback ? READ : FILL;
+          end
+        end
+
+        READ: begin
+          step <= step + 3'd1;
+          if (step == 3'd4) begin
+            step <= 3'd0;
+            state <= scanning ? SCAN : FILL;
+          end
+        end
+
+        FILL: begin
+          if (fill_arrived) begin
+            state <= allocate ? INSTALL : IDLE;
+          end
+        end
+
+        INSTALL: begin
+          step <= step + 3'd1;
+          if (step == 3'd3) begin
+            step <= 3'd0;
+            state <= REPLAY;
+          end
+        end
+
+        REPLAY: begin
+          state <= IDLE;
+        end
+
+        SCAN: begin
+          if (!flush) begin
+            state <= IDLE;
+          end else if (!write_buffer_empty) begin
+            state <= SCAN;
+          end else if (|scan_dirty) begin
+            if (!t_valid) begin
+              state <= READ;
+              way <= !scan_dirty[0];
+            end
+          end else if (set_index == SET_BITS'(SETS - 1)) begin
+            state <= DONE;
+          end else begin
+            set_index <= set_index + 1'b1;
+          end
+        end
+
+        DONE: begin
+          if (!flush) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = (state != IDLE) && (state != REPLAY);
+  assign replay = (state == REPLAY);
+  assign overflow = (state == CHECK) && !(|eligible) && request_store;
+  assign load_served = (state == FILL) && fill_arrived && !allocate;
+  assign drop = overflow || load_served;
+  assign lookup_set = set_index;
+  assign lookup_word = step[1:0];
+
+  // macro access
+  logic reading;
+  logic installing;
+
+  assign reading = (state == READ) && (step != 3'd4);
+  assign installing = (state == INSTALL);
+
+  always_comb begin
+    data_enable = '0;
+    if (reading || installing) begin
+      data_enable[{way, select[way]}] = 1'b1;
+    end
+  end
+
+  assign data_write = installing;
+  assign data_write_data = fill_line[DATA_BITS * step[1:0] +: DATA_BITS];
+  assign tag_enable = ((reading || installing) && (step == 3'd0)) ? (way ? 2'b10 : 2'b01) : 2'b00;
+  assign tag_write = installing;
+  assign tag_write_data = 28'(request_tag);
+  assign install_valid = installing && (step == 3'd3);
+  assign clean_valid = (state == READ) && (step == 3'd4);
+  assign line_way = way;
+
+  always_ff @(posedge clk) begin
+    read_copy <= select[way];
+  end
+
+  // L2 request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+      fill_expected <= 1'b0;
+      fill_seen <= 1'b0;
+      fill_arrived <= 1'b0;
+    end else begin
+      fill_seen <= fill_valid;
+      if (send) begin
+        miss_valid <= 1'b1;
+      end else if (miss_ready) begin
+        miss_valid <= 1'b0;
+      end
+      if (send) begin
+        fill_expected <= 1'b1;
+      end else if (fill_seen) begin
+        fill_expected <= 1'b0;
+      end
+      if (fill_seen && fill_expected) begin
+        fill_arrived <= 1'b1;
+      end else if ((state == FILL) && fill_arrived) begin
+        fill_arrived <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      miss_line <= {request_tag, request_set};
+    end
+  end
+
+  // fill line, loaded straight from the pins
+  logic fill_clock;
+
+  ssc_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clock)
+  );
+
+  always_ff @(posedge fill_clock) begin
+    fill_line <= fill_data;
+  end
+
+  assign load_data = fill_line[DATA_BITS * request_word +: DATA_BITS];
+
+  // writeback buffer: a line is assembled in t and leaves from h
+  logic [WORDS-1:0] t_clock;
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_t_word
+    ssc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((state == READ) && (step == 3'(word + 1))),
+      .test_enable (scan_en),
+      .gated_clk   (t_clock[word])
+    );
+
+    logic [DATA_BITS-1:0] word_data;
+
+    always_ff @(posedge t_clock[word]) begin
+      word_data <= data_read[way][read_copy];
+    end
+
+    assign t_data[DATA_BITS * word +: DATA_BITS] = word_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == READ) && (step == 3'd1)) begin
+      t_line <= {tag_read[way][TAG_BITS-1:0], set_index};
+    end
+  end
+
+  assign shift = t_valid && (!h_valid || wb_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+      h_valid <= 1'b0;
+    end else begin
+      t_valid <= clean_valid || (t_valid && !shift);
+      h_valid <= shift || (h_valid && !wb_ready);
+    end
+  end
+
+  logic h_clock;
+
+  ssc_clock_gate u_h_gate (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gated_clk   (h_clock)
+  );
+
+  always_ff @(posedge h_clock) begin
+    wb_data <= t_data;
+    wb_line <= t_line;
+  end
+
+  assign wb_valid = h_valid;
+
+  // status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flushed <= 1'b0;
+    end else begin
+      flushed <= flush && (state == DONE) && !h_valid && !t_valid;
+    end
+  end
+
+  assign link_idle = !miss_valid && !fill_expected && !fill_arrived && !h_valid && !t_valid;
+
+endmodule
