@@ -289,11 +289,10 @@ module ssc_bank
   // write buffer
   logic [3:0]                      read_expected;
   logic [3:0]                      read_actual;
-  logic [WAYS-1:0]                 drain_valid;
-  logic [WAYS-1:0]                 drain_copy;
-  logic [WAYS-1:0][SET_BITS-1:0]   drain_set;
-  logic [WAYS-1:0][1:0]            drain_word;
-  logic [WAYS-1:0][DATA_BITS-1:0]  drain_data;
+  logic [3:0]                      pending_valid;
+  logic [3:0][SET_BITS-1:0]        pending_set;
+  logic [3:0][1:0]                 pending_word;
+  logic [3:0][DATA_BITS-1:0]       pending_data;
   logic                            write_buffer_empty;
 
   logic reads_data;
@@ -326,11 +325,10 @@ module ssc_bank
     .lookup_copy   (b2_source),
     .forward_hit   (forward_hit),
     .forward_data  (forward_data),
-    .drain_valid   (drain_valid),
-    .drain_copy    (drain_copy),
-    .drain_set     (drain_set),
-    .drain_word    (drain_word),
-    .drain_data    (drain_data),
+    .pending_valid (pending_valid),
+    .pending_set   (pending_set),
+    .pending_word  (pending_word),
+    .pending_data  (pending_data),
     .full_expected (full_expected),
     .empty         (write_buffer_empty)
   );
@@ -408,14 +406,20 @@ module ssc_bank
 
   logic [3:0]                 drain_here;
 
+  // the write data does not wait for the read decision, only the enables and the address do
+  always_comb begin
+    for (int macro = 0; macro < 4; macro++) begin
+      drain_here[macro] = pending_valid[macro] && !read_actual[macro];
+      data_enable[macro] = read_actual[macro] || miss_data_enable[macro] || drain_here[macro];
+      data_write[macro] = miss_data_enable[macro] ? miss_data_write : drain_here[macro];
+      data_address[macro] = drain_here[macro] ? {6'(pending_set[macro]), pending_word[macro]} : {6'(lookup_set), lookup_word};
+      data_write_data[macro] = miss_data_enable[macro] ? miss_write_data : pending_data[macro];
+    end
+  end
+
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       for (int copy = 0; copy < 2; copy++) begin
-        drain_here[2 * way + copy] = drain_valid[way] && (drain_copy[way] == 1'(copy));
-        data_enable[2 * way + copy] = read_actual[2 * way + copy] || miss_data_enable[2 * way + copy] || drain_here[2 * way + copy];
-        data_write[2 * way + copy] = miss_data_enable[2 * way + copy] ? miss_data_write : drain_here[2 * way + copy];
-        data_address[2 * way + copy] = drain_here[2 * way + copy] ? {6'(drain_set[way]), drain_word[way]} : {6'(lookup_set), lookup_word};
-        data_write_data[2 * way + copy] = drain_here[2 * way + copy] ? drain_data[way] : miss_write_data;
         data_read[way][copy] = data_read_flat[2 * way + copy];
       end
     end

@@ -116,9 +116,91 @@ module ssc_bank_miss
   assign send = (state == WAIT) && write_buffer_empty && !conflict && !(writeback && t_valid);
 
   // control
+  state_t next_state;
+  logic   scan_last;
+
+  assign scan_last = (set_index == SET_BITS'(SETS - 1));
+
+  always_comb begin
+    next_state = state;
+    case (state)
+      IDLE: begin
+        if (miss_start) begin
+          next_state = CHECK;
+        end else if (flush_start) begin
+          next_state = SCAN;
+        end
+      end
+
+      CHECK: begin
+        next_state = (!(|eligible) && request_store) ? IDLE : WAIT;
+      end
+
+      WAIT: begin
+        if (send) begin
+          next_state = writeback ? READ : FILL;
+        end
+      end
+
+      READ: begin
+        if (step == 3'd4) begin
+          next_state = scanning ? SCAN : FILL;
+        end
+      end
+
+      FILL: begin
+        if (fill_arrived) begin
+          next_state = allocate ? INSTALL : IDLE;
+        end
+      end
+
+      INSTALL: begin
+        if (step == 3'd3) begin
+          next_state = REPLAY;
+        end
+      end
+
+      REPLAY: begin
+        next_state = IDLE;
+      end
+
+      SCAN: begin
+        if (!flush) begin
+          next_state = IDLE;
+        end else if (write_buffer_empty && (|scan_dirty) && !t_valid) begin
+          next_state = READ;
+        end else if (write_buffer_empty && !(|scan_dirty) && scan_last) begin
+          next_state = DONE;
+        end
+      end
+
+      DONE: begin
+        if (!flush) begin
+          next_state = IDLE;
+        end
+      end
+
+      default: begin
+        next_state = IDLE;
+      end
+    endcase
+  end
+
+  // busy and replay are registered because they steer the B1 lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      busy <= 1'b0;
+      replay <= 1'b0;
+    end else begin
+      state <= next_state;
+      busy <= (next_state != IDLE) && (next_state != REPLAY);
+      replay <= (next_state == REPLAY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       set_index <= '0;
       way <= 1'b0;
       step <= 3'd0;
@@ -126,95 +208,32 @@ module ssc_bank_miss
       writeback <= 1'b0;
       scanning <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          step <= 3'd0;
-          if (miss_start) begin
-            state <= CHECK;
-            set_index <= request_set;
-            scanning <= 1'b0;
-          end else if (flush_start) begin
-            state <= SCAN;
-            set_index <= '0;
-            scanning <= 1'b1;
-          end
-        end
+      if ((state == IDLE) && miss_start) begin
+        set_index <= request_set;
+        scanning <= 1'b0;
+      end else if ((state == IDLE) && flush_start) begin
+        set_index <= '0;
+        scanning <= 1'b1;
+      end else if ((state == SCAN) && (next_state == SCAN) && write_buffer_empty && !(|scan_dirty)) begin
+        set_index <= set_index + 1'b1;
+      end
 
-        CHECK: begin
-          if (!(|eligible) && request_store) begin
-            state <= IDLE;
-          end else begin
-            state <= WAIT;
-            allocate <= |eligible;
-            way <= victim;
-            writeback <= (|eligible) && line_valid[victim] && line_dirty[victim];
-          end
-        end
+      if (state == CHECK) begin
+        allocate <= |eligible;
+        way <= victim;
+        writeback <= (|eligible) && line_valid[victim] && line_dirty[victim];
+      end else if ((state == SCAN) && (next_state == READ)) begin
+        way <= !scan_dirty[0];
+      end
 
-        WAIT: begin
-          if (send) begin
-            state <= writeback ? READ : FILL;
-          end
-        end
-
-        READ: begin
-          step <= step + 3'd1;
-          if (step == 3'd4) begin
-            step <= 3'd0;
-            state <= scanning ? SCAN : FILL;
-          end
-        end
-
-        FILL: begin
-          if (fill_arrived) begin
-            state <= allocate ? INSTALL : IDLE;
-          end
-        end
-
-        INSTALL: begin
-          step <= step + 3'd1;
-          if (step == 3'd3) begin
-            step <= 3'd0;
-            state <= REPLAY;
-          end
-        end
-
-        REPLAY: begin
-          state <= IDLE;
-        end
-
-        SCAN: begin
-          if (!flush) begin
-            state <= IDLE;
-          end else if (!write_buffer_empty) begin
-            state <= SCAN;
-          end else if (|scan_dirty) begin
-            if (!t_valid) begin
-              state <= READ;
-              way <= !scan_dirty[0];
-            end
-          end else if (set_index == SET_BITS'(SETS - 1)) begin
-            state <= DONE;
-          end else begin
-            set_index <= set_index + 1'b1;
-          end
-        end
-
-        DONE: begin
-          if (!flush) begin
-            state <= IDLE;
-          end
-        end
-
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      if ((next_state == READ) || (next_state == INSTALL)) begin
+        step <= (state == next_state) ? step + 3'd1 : 3'd0;
+      end else begin
+        step <= 3'd0;
+      end
     end
   end
 
-  assign busy = (state != IDLE) && (state != REPLAY);
-  assign replay = (state == REPLAY);
   assign overflow = (state == CHECK) && !(|eligible) && request_store;
   assign load_served = (state == FILL) && fill_arrived && !allocate;
   assign drop = overflow || load_served;

@@ -63,20 +63,26 @@ module ssc_bank_queue
   // request queue, head at entry 0
   logic [ENTRY_BITS-1:0] entries [DEPTH];
   logic [2:0]            count;
+  logic [2:0]            next_count;
+  logic                  queued;
   logic                  pop;
   logic                  push;
   logic [2:0]            write_index;
   logic [ENTRY_BITS-1:0] head;
 
-  assign pop = take && (count != 3'd0);
-  assign push = arrival_valid && !(take && (count == 3'd0));
+  assign pop = take && queued;
+  assign push = arrival_valid && !(take && !queued);
   assign write_index = count - {2'b00, pop};
+  assign next_count = count - {2'b00, pop} + {2'b00, push};
 
+  // queued mirrors count != 0 in a flop of its own, to keep the head select short
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
+      queued <= 1'b0;
     end else begin
-      count <= count - {2'b00, pop} + {2'b00, push};
+      count <= next_count;
+      queued <= (next_count != 3'd0);
     end
   end
 
@@ -90,10 +96,10 @@ module ssc_bank_queue
     end
   end
 
-  assign head_valid = (count != 3'd0) || arrival_valid;
-  assign head = (count != 3'd0) ? entries[0] : arrival;
+  assign head_valid = queued || arrival_valid;
+  assign head = queued ? entries[0] : arrival;
   assign {head_store, head_tag, head_set, head_word, head_data, head_mask, head_id} = head;
-  assign empty = (count == 3'd0) && !arrival_valid;
+  assign empty = !queued && !arrival_valid;
 
   // commit or rollback waiting behind older requests
   logic       held_valid;
@@ -105,7 +111,7 @@ module ssc_bank_queue
   assign command_valid = held_valid || commit_arrived || rollback_arrived;
   assign command_rollback = held_valid ? held_rollback : rollback_arrived;
   assign command_ahead = held_valid ? held_ahead : count;
-  assign command_ready = command_valid && (command_ahead == 3'd0);
+  assign command_ready = command_valid && (held_valid ? (held_ahead == 3'd0) : !queued);
   assign command_pending = command_valid;
 
   always_ff @(posedge clk) begin

@@ -21,11 +21,11 @@ module ssc_bank_write_buffer
   output logic [WAYS-1:0]                   forward_hit,
   output logic [WAYS-1:0][DATA_BITS-1:0]    forward_data,
 
-  output logic [WAYS-1:0]                   drain_valid,
-  output logic [WAYS-1:0]                   drain_copy,
-  output logic [WAYS-1:0][SET_BITS-1:0]     drain_set,
-  output logic [WAYS-1:0][1:0]              drain_word,
-  output logic [WAYS-1:0][DATA_BITS-1:0]    drain_data,
+  // the word each macro would take if it is not read
+  output logic [3:0]                        pending_valid,
+  output logic [3:0][SET_BITS-1:0]          pending_set,
+  output logic [3:0][1:0]                   pending_word,
+  output logic [3:0][DATA_BITS-1:0]         pending_data,
 
   output logic                              full_expected,
   output logic                              empty
@@ -98,47 +98,39 @@ module ssc_bank_write_buffer
     candidate_data[ENTRIES] = insert_data;
   end
 
-  // one drain a way per edge, into a copy that is not read
-  logic [CANDIDATES-1:0] drain;
-  logic [CANDIDATES-1:0] drain_if_expected;
-  logic [WAYS-1:0]       way_taken;
-  logic [WAYS-1:0]       way_taken_expected;
+  // each macro takes its oldest candidate at an edge at which it is not read
+  logic [CANDIDATES-1:0][1:0] candidate_macro;
+  logic [CANDIDATES-1:0]      chosen;
+  logic [CANDIDATES-1:0]      drain;
+  logic [CANDIDATES-1:0]      drain_if_expected;
 
   always_comb begin
-    drain = '0;
-    drain_if_expected = '0;
-    way_taken = '0;
-    way_taken_expected = '0;
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (candidate_valid[candidate] && !read_actual[{candidate_way[candidate], candidate_copy[candidate]}]
-          && !way_taken[candidate_way[candidate]]) begin
-        drain[candidate] = 1'b1;
-        way_taken[candidate_way[candidate]] = 1'b1;
-      end
-      if (candidate_valid[candidate] && !read_expected[{candidate_way[candidate], candidate_copy[candidate]}]
-          && !way_taken_expected[candidate_way[candidate]]) begin
-        drain_if_expected[candidate] = 1'b1;
-        way_taken_expected[candidate_way[candidate]] = 1'b1;
-      end
+      candidate_macro[candidate] = {candidate_way[candidate], candidate_copy[candidate]};
     end
-  end
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      drain_valid[way] = 1'b0;
-      drain_copy[way] = candidate_copy[0];
-      drain_set[way] = candidate_set[0];
-      drain_word[way] = candidate_word[0];
-      drain_data[way] = candidate_data[0];
+    for (int macro = 0; macro < 4; macro++) begin
+      pending_valid[macro] = 1'b0;
+      pending_set[macro] = candidate_set[0];
+      pending_word[macro] = candidate_word[0];
+      pending_data[macro] = candidate_data[0];
       for (int candidate = CANDIDATES - 1; candidate >= 0; candidate--) begin
-        if (drain[candidate] && (candidate_way[candidate] == 1'(way))) begin
-          drain_valid[way] = 1'b1;
-          drain_copy[way] = candidate_copy[candidate];
-          drain_set[way] = candidate_set[candidate];
-          drain_word[way] = candidate_word[candidate];
-          drain_data[way] = candidate_data[candidate];
+        if (candidate_valid[candidate] && (candidate_macro[candidate] == 2'(macro))) begin
+          pending_valid[macro] = 1'b1;
+          pending_set[macro] = candidate_set[candidate];
+          pending_word[macro] = candidate_word[candidate];
+          pending_data[macro] = candidate_data[candidate];
         end
       end
+    end
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      chosen[candidate] = candidate_valid[candidate];
+      for (int older = 0; older < candidate; older++) begin
+        if (candidate_valid[older] && (candidate_macro[older] == candidate_macro[candidate])) begin
+          chosen[candidate] = 1'b0;
+        end
+      end
+      drain[candidate] = chosen[candidate] && !read_actual[candidate_macro[candidate]];
+      drain_if_expected[candidate] = chosen[candidate] && !read_expected[candidate_macro[candidate]];
     end
   end
 
