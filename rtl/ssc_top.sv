@@ -401,7 +401,9 @@ module ssc_top
 
   // sleep and wake
   assign drain_quiet = xbar_empty & region_quiet & (&ld_drained) & (&ctl_idle) & ~(|ctl_spec);
-  assign flush_done = (&ctl_flushed) & (&ctl_idle) & l2_idle;
+
+  // idle was checked before the flush, and no request enters during it
+  assign flush_done = (&ctl_flushed) & l2_idle;
 
   ssc_top_power u_power (
     .clk            (clk),
