@@ -394,7 +394,7 @@ A store overflows when its line holds no speculative word of the region, is not 
 Protection check
 ----------------
 
-Each of the 256 table entries holds one bit for each 64-byte chunk of a 4 KB page. A store faults when ``CTRL.PROT_EN`` is set, ``stN_page_valid`` is high and bit ``addr[11:6]`` of entry ``stN_page`` is set. A faulting store is dropped and writes nothing. The table is checked as it stands when the store is one cycle past acceptance. A table write that completes before the store is accepted is seen by it.
+Each of the 256 table entries holds one bit for each 64-byte chunk of a 4 KB page. A store faults when ``CTRL.PROT_EN`` is set, ``stN_page_valid`` is high and bit ``addr[11:6]`` of entry ``stN_page`` is set. A faulting store is dropped and writes nothing. The table is checked as it stands when the store leaves its port queue, which is one cycle after acceptance unless the store waits for its bank. A table write that completes before the store is accepted is seen by it.
 
 L2 link rules
 -------------
@@ -418,7 +418,7 @@ Only word accesses (``ahb_size`` = 2) to the addresses below are accepted. Any o
      - CTRL
      - RW
      - 0
-     - bit 0 PROT_EN; written through the command path into ``clk``
+     - bit 0 PROT_EN; written through the command path into ``clk``; cleared only when ``rst_n`` and ``hrst_n`` are asserted together
    * - 0x004
      - STATUS
      - RO
@@ -455,7 +455,7 @@ Only word accesses (``ahb_size`` = 2) to the addresses below are accepted. Any o
      - 0
      - chunk bits 63 to 32 of the last read
 
-A write to CTRL or TBL_CMD holds ``ahb_readyout`` low until the command has been carried out in the ``clk`` domain, and the transfer then ends with OKAY. A table command crosses into ``clk`` whole or not at all. If ``rst_n`` is asserted before the command is carried out, the transfer ends with ERROR and the table is unchanged. If ``hrst_n`` alone is asserted during the command, the command is either carried out whole or not at all. The table and PROT_EN lie in the ``clk`` domain on ``VDD``, so they survive ``hrst_n`` alone, ``rst_n`` alone and sleep. The table holds unknown data after power-up until software writes every entry it uses.
+A write to CTRL or TBL_CMD holds ``ahb_readyout`` low until the command has been carried out in the ``clk`` domain, and the transfer then ends with OKAY. A TBL_CMD value other than 1 or 2 ends with OKAY and does nothing. A write to STATUS or TBL_RDATA, and a read of TBL_CMD, end with ERROR. A write to CTRL or TBL_CMD while the ``clk`` side is in reset ends with ERROR. A table command crosses into ``clk`` whole or not at all. If ``rst_n`` is asserted before the command is carried out, the transfer ends with ERROR and the table is unchanged. If ``hrst_n`` alone is asserted during the command, the command is either carried out whole or not at all. The table and PROT_EN lie in the ``clk`` domain on ``VDD``, so they survive ``hrst_n`` alone, ``rst_n`` alone and sleep. The table holds unknown data after power-up until software writes every entry it uses.
 
 Resets
 ------
@@ -477,7 +477,7 @@ A port accepts no transfer while the logic behind it is in reset. The first acce
 Sleep and wake
 --------------
 
-When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. The store and load ports close (``ready`` low) at the edge that accepts the commit or rollback, or at once if no region is open. The block then completes every accepted load and store, writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on``, waits for ``pwr_sc_good``, releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
+When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. ``pwr_sleep_req`` is registered once, so the store and load ports close (``ready`` low) one cycle after the edge that accepts the commit or rollback, or one cycle after the request rises if no region is open. A store accepted at that last edge opens a region that the retire unit must still end, so ``ret_ready`` stays available until the flush starts. Once the flush has started, a fall of ``pwr_sleep_req`` does not abort it: the block completes the sleep and then wakes. The block then completes every accepted load and store, writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on``, waits for ``pwr_sc_good``, releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
 
 Bank partition ports
 --------------------
@@ -574,7 +574,7 @@ Bank partition ports
    * - ``miss_ready``
      - in
      - 1
-     -
+     - a miss transfer takes place at an edge where ``miss_valid`` and ``miss_ready`` are high; the top keeps at most one miss outstanding for each bank and never raises ``miss_ready`` in the cycle after a transfer
    * - ``miss_line``
      - out
      - 33
@@ -594,7 +594,7 @@ Bank partition ports
    * - ``wb_ready``
      - in
      - 1
-     -
+     - a writeback transfer takes place at an edge where ``wb_valid`` and ``wb_ready`` are high; the top never raises ``wb_ready`` in the cycle after a transfer
    * - ``wb_line``
      - out
      - 33
@@ -614,7 +614,7 @@ Bank partition ports
    * - ``ctl_idle``
      - out
      - 1
-     - no request, miss, fill, writeback or write-buffer entry is pending
+     - no request, miss, fill, writeback or write-buffer entry is pending; high after a finished flush
    * - ``ctl_spec``
      - out
      - 1
