@@ -77,6 +77,7 @@ module ssc_bank
   ssc_bank_queue u_queue (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_store        (req_store),
     .req_tag          (req_tag),

@@ -3,6 +3,7 @@ module ssc_bank_queue
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    req_valid,
   input  logic                    req_store,
@@ -43,20 +44,36 @@ module ssc_bank_queue
   logic [ENTRY_BITS-1:0] arrival;
   logic                  commit_arrived;
   logic                  rollback_arrived;
+  logic                  arrival_clock;
+  logic                  hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arrival_valid <= 1'b0;
       commit_arrived <= 1'b0;
       rollback_arrived <= 1'b0;
     end else begin
-      arrival_valid <= req_valid;
       commit_arrived <= rgn_commit;
       rollback_arrived <= rgn_rollback;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // with the queue full the boundary register keeps the last request, which is the fifth place that ready counts on
+  ssc_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (!hold || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clock)
+  );
+
+  always_ff @(posedge arrival_clock) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= req_valid;
+    end
+  end
+
+  always_ff @(posedge arrival_clock) begin
     arrival <= {req_store, req_tag, req_set, req_word, req_data, req_mask, req_id};
   end
 
@@ -67,11 +84,16 @@ module ssc_bank_queue
   logic                  queued;
   logic                  pop;
   logic                  push;
+  logic                  arrival_taken;
+  logic                  room;
   logic [2:0]            write_index;
   logic [ENTRY_BITS-1:0] head;
 
   assign pop = take && queued;
-  assign push = arrival_valid && !(take && !queued);
+  assign arrival_taken = take && !queued;
+  assign room = (count != 3'(DEPTH)) || pop;
+  assign push = arrival_valid && !arrival_taken && room;
+  assign hold = arrival_valid && !arrival_taken && !room;
   assign write_index = count - {2'b00, pop};
   assign next_count = count - {2'b00, pop} + {2'b00, push};
 
@@ -110,8 +132,19 @@ module ssc_bank_queue
 
   assign command_valid = held_valid || commit_arrived || rollback_arrived;
   assign command_rollback = held_valid ? held_rollback : rollback_arrived;
-  assign command_ahead = held_valid ? held_ahead : count;
-  assign command_ready = command_valid && (held_valid ? (held_ahead == 3'd0) : !queued);
+  // a request kept in the boundary register arrived before a command that arrives behind it
+  logic arrival_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_kept <= 1'b0;
+    end else begin
+      arrival_kept <= hold;
+    end
+  end
+
+  assign command_ahead = held_valid ? held_ahead : count + {2'b00, arrival_kept};
+  assign command_ready = command_valid && (held_valid ? (held_ahead == 3'd0) : (!queued && !arrival_kept));
   assign command_pending = command_valid;
 
   always_ff @(posedge clk) begin
@@ -122,11 +155,11 @@ module ssc_bank_queue
     end else begin
       held_valid <= command_valid && !command_applied;
       held_rollback <= command_rollback;
-      held_ahead <= command_ahead - {2'b00, pop && (command_ahead != 3'd0)};
+      held_ahead <= command_ahead - {2'b00, take && (command_ahead != 3'd0)};
     end
   end
 
-  // ready, with room for the two requests that may follow its fall
+  // ready, with room for the three requests that may arrive once it is high
   logic [2:0] remaining;
   logic [1:0] low_cycles;
 
