@@ -345,6 +345,7 @@ module ssc_bank
   logic [WAYS-1:0]       miss_tag_enable;
   logic                  miss_tag_write;
   logic [27:0]           miss_tag_data;
+  logic                  settled;
   logic                  link_idle;
 
   assign flush_start = flush && quiet && !b2_valid && write_buffer_empty;
@@ -395,6 +396,7 @@ module ssc_bank
     .wb_line            (wb_line),
     .wb_data            (wb_data),
     .flushed            (ctl_flushed),
+    .settled            (settled),
     .link_idle          (link_idle)
   );
 
@@ -499,7 +501,7 @@ module ssc_bank
       rsp_written <= store_hit;
       rsp_overflow <= overflow;
       rgn_done <= command_apply;
-      ctl_idle <= queue_empty && !command_pending && !b2_valid && !busy && !replay && write_buffer_empty && link_idle;
+      ctl_idle <= queue_empty && !command_pending && !b2_valid && settled && write_buffer_empty && link_idle;
     end
   end
 

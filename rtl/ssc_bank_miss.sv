@@ -52,6 +52,7 @@ module ssc_bank_miss
   output logic [TAG_BITS+SET_BITS-1:0]            wb_line,
   output logic [LINE_DATA_BITS-1:0]               wb_data,
   output logic                                    flushed,
+  output logic                                    settled,
   output logic                                    link_idle
 );
 
@@ -80,11 +81,10 @@ module ssc_bank_miss
   logic                  fill_expected;
 
   logic [LINE_DATA_BITS-1:0] fill_line;
-  logic                  t_valid;
-  logic [TAG_BITS+SET_BITS-1:0] t_line;
-  logic [LINE_DATA_BITS-1:0]    t_data;
-  logic                  h_valid;
-  logic                  shift;
+  logic                  staged_valid;
+  logic [TAG_BITS+SET_BITS-1:0] staged_line;
+  logic [LINE_DATA_BITS-1:0]    staged_data;
+  logic                  promote;
 
   // victim choice
   logic [WAYS-1:0] eligible;
@@ -111,9 +111,9 @@ module ssc_bank_miss
   end
 
   // a line still waiting in the writeback buffer must reach the L2 before it is read again
-  assign conflict = (h_valid && (wb_line == {request_tag, request_set}))
-                    || (t_valid && (t_line == {request_tag, request_set}));
-  assign send = (state == WAIT) && write_buffer_empty && !conflict && !(writeback && t_valid);
+  assign conflict = (wb_valid && (wb_line == {request_tag, request_set}))
+                    || (staged_valid && (staged_line == {request_tag, request_set}));
+  assign send = (state == WAIT) && write_buffer_empty && !conflict && !(writeback && staged_valid);
 
   // control
   state_t next_state;
@@ -167,7 +167,7 @@ module ssc_bank_miss
       SCAN: begin
         if (!flush) begin
           next_state = IDLE;
-        end else if (write_buffer_empty && (|scan_dirty) && !t_valid) begin
+        end else if (write_buffer_empty && (|scan_dirty) && !staged_valid) begin
           next_state = READ;
         end else if (write_buffer_empty && !(|scan_dirty) && scan_last) begin
           next_state = DONE;
@@ -268,17 +268,28 @@ module ssc_bank_miss
   end
 
   // L2 request
+  logic miss_ready_seen;
+  logic miss_valid_seen;
+  logic miss_taken;
+
+  // ready is registered like every input, and the top holds it low in the cycle after a transfer
+  assign miss_taken = miss_ready_seen && miss_valid_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_valid <= 1'b0;
+      miss_ready_seen <= 1'b0;
+      miss_valid_seen <= 1'b0;
       fill_expected <= 1'b0;
       fill_seen <= 1'b0;
       fill_arrived <= 1'b0;
     end else begin
+      miss_ready_seen <= miss_ready;
+      miss_valid_seen <= miss_valid && !miss_taken;
       fill_seen <= fill_valid;
       if (send) begin
         miss_valid <= 1'b1;
-      end else if (miss_ready) begin
+      end else if (miss_taken) begin
         miss_valid <= 1'b0;
       end
       if (send) begin
@@ -316,69 +327,77 @@ module ssc_bank_miss
 
   assign load_data = fill_line[DATA_BITS * request_word +: DATA_BITS];
 
-  // writeback buffer: a line is assembled in t and leaves from h
-  logic [WORDS-1:0] t_clock;
+  // writeback buffer: a line is assembled in the staged line and leaves from the output line
+  logic [WORDS-1:0] staged_clock;
 
-  for (genvar word = 0; word < WORDS; word++) begin : g_t_word
+  for (genvar word = 0; word < WORDS; word++) begin : g_staged_word
     ssc_clock_gate u_gate (
       .clk         (clk),
       .enable      ((state == READ) && (step == 3'(word + 1))),
       .test_enable (scan_en),
-      .gated_clk   (t_clock[word])
+      .gated_clk   (staged_clock[word])
     );
 
     logic [DATA_BITS-1:0] word_data;
 
-    always_ff @(posedge t_clock[word]) begin
+    always_ff @(posedge staged_clock[word]) begin
       word_data <= data_read[way][read_copy];
     end
 
-    assign t_data[DATA_BITS * word +: DATA_BITS] = word_data;
+    assign staged_data[DATA_BITS * word +: DATA_BITS] = word_data;
   end
 
   always_ff @(posedge clk) begin
     if ((state == READ) && (step == 3'd1)) begin
-      t_line <= {tag_read[way][TAG_BITS-1:0], set_index};
+      staged_line <= {tag_read[way][TAG_BITS-1:0], set_index};
     end
   end
 
-  assign shift = t_valid && (!h_valid || wb_ready);
+  logic wb_ready_seen;
+  logic wb_valid_seen;
+  logic wb_taken;
+
+  assign wb_taken = wb_ready_seen && wb_valid_seen;
+  assign promote = staged_valid && (!wb_valid || wb_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      t_valid <= 1'b0;
-      h_valid <= 1'b0;
+      staged_valid <= 1'b0;
+      wb_valid <= 1'b0;
+      wb_ready_seen <= 1'b0;
+      wb_valid_seen <= 1'b0;
     end else begin
-      t_valid <= clean_valid || (t_valid && !shift);
-      h_valid <= shift || (h_valid && !wb_ready);
+      staged_valid <= clean_valid || (staged_valid && !promote);
+      wb_valid <= promote || (wb_valid && !wb_taken);
+      wb_ready_seen <= wb_ready;
+      wb_valid_seen <= wb_valid && !wb_taken;
     end
   end
 
-  logic h_clock;
+  logic wb_clock;
 
-  ssc_clock_gate u_h_gate (
+  ssc_clock_gate u_wb_gate (
     .clk         (clk),
-    .enable      (shift),
+    .enable      (promote),
     .test_enable (scan_en),
-    .gated_clk   (h_clock)
+    .gated_clk   (wb_clock)
   );
 
-  always_ff @(posedge h_clock) begin
-    wb_data <= t_data;
-    wb_line <= t_line;
+  always_ff @(posedge wb_clock) begin
+    wb_data <= staged_data;
+    wb_line <= staged_line;
   end
-
-  assign wb_valid = h_valid;
 
   // status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flushed <= 1'b0;
     end else begin
-      flushed <= flush && (state == DONE) && !h_valid && !t_valid;
+      flushed <= flush && (state == DONE) && !wb_valid && !staged_valid;
     end
   end
 
-  assign link_idle = !miss_valid && !fill_expected && !fill_arrived && !h_valid && !t_valid;
+  assign settled = (state == IDLE) || (state == DONE);
+  assign link_idle = !miss_valid && !fill_expected && !fill_arrived && !wb_valid && !staged_valid;
 
 endmodule
