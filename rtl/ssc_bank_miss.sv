@@ -68,23 +68,23 @@ module ssc_bank_miss
     DONE
   } state_t;
 
-  state_t                state;
-  logic [SET_BITS-1:0]   set_index;
-  logic                  way;
-  logic [2:0]            step;
-  logic                  allocate;
-  logic                  writeback;
-  logic                  scanning;
-  logic                  read_copy;
-  logic                  fill_seen;
-  logic                  fill_arrived;
-  logic                  fill_expected;
+  state_t                       state;
+  logic [SET_BITS-1:0]          set_index;
+  logic                         way;
+  logic [2:0]                   step;
+  logic                         allocate;
+  logic                         writeback;
+  logic                         scanning;
+  logic                         read_copy;
+  logic                         fill_seen;
+  logic                         fill_arrived;
+  logic                         fill_expected;
 
-  logic [LINE_DATA_BITS-1:0] fill_line;
-  logic                  staged_valid;
+  logic [LINE_DATA_BITS-1:0]    fill_line;
+  logic                         staged_valid;
   logic [TAG_BITS+SET_BITS-1:0] staged_line;
   logic [LINE_DATA_BITS-1:0]    staged_data;
-  logic                  promote;
+  logic                         promote;
 
   // victim choice
   logic [WAYS-1:0] eligible;

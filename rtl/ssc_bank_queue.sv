@@ -129,12 +129,9 @@ module ssc_bank_queue
   logic [2:0] held_ahead;
   logic       command_valid;
   logic [2:0] command_ahead;
+  logic       arrival_kept;
 
-  assign command_valid = held_valid || commit_arrived || rollback_arrived;
-  assign command_rollback = held_valid ? held_rollback : rollback_arrived;
-  // a request kept in the boundary register arrived before a command that arrives behind it
-  logic arrival_kept;
-
+  // a request kept in the boundary register is older than a command arriving beside it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_kept <= 1'b0;
@@ -143,6 +140,8 @@ module ssc_bank_queue
     end
   end
 
+  assign command_valid = held_valid || commit_arrived || rollback_arrived;
+  assign command_rollback = held_valid ? held_rollback : rollback_arrived;
   assign command_ahead = held_valid ? held_ahead : count + {2'b00, arrival_kept};
   assign command_ready = command_valid && (held_valid ? (held_ahead == 3'd0) : (!queued && !arrival_kept));
   assign command_pending = command_valid;
