@@ -534,11 +534,11 @@ Bank partition ports
    * - ``req_ready``
      - out
      - 1
-     - the bank accepts every request that arrives up to two cycles after this output falls
+     - the bank accepts the requests that arrive in the two cycles after the edge at which this output falls
    * - ``rgn_commit``
      - in
      - 1
-     - commit, ordered ahead of a request arriving at the same edge
+     - commit, ordered ahead of a request arriving at the same edge; the top sends a bank its next commit or rollback only after that bank's ``rgn_done`` for the previous one
    * - ``rgn_rollback``
      - in
      - 1
