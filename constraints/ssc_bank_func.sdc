@@ -1,0 +1,48 @@
+# clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are characterized at the typical corner only, so their
+# delays carry 10% instead of the 5% given to the kit's cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# registered inputs
+# The top's stage 2 reaches the far bank at about 670 ps at SS: table read
+# 240, chunk check and grant 150, 280 of buffered strip wire. They are due at
+# 800 ps, which leaves the bank 415 ps from pin to input register.
+set registered_inputs [get_ports {req_valid req_store req_tag* req_set* req_word* req_data* req_mask* req_id* rgn_commit rgn_rollback miss_ready fill_* wb_ready ctl_flush}]
+set_input_delay {*}$clk_outside -max 800 $registered_inputs
+set_input_delay {*}$clk_outside -min 0 $registered_inputs
+
+# reset, scan enable and chain inputs
+# These fan out inside the bank without a register. The top's synchronizer or
+# scan pin and 550 um of strip wire take about 500 ps, so they are due at
+# 600 ps and the bank keeps 615 ps for its own buffer tree.
+set distributed_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$clk_outside -max 600 $distributed_inputs
+set_input_delay {*}$clk_outside -min 0 $distributed_inputs
+
+# registered outputs
+# After the pin the top spends about 300 ps ahead of its return register:
+# clamp 25, 250 um of strip wire 130, return crossbar 100 and setup. Outputs
+# are due 450 ps before the edge, so the bank has 765 ps from its register.
+set registered_outputs [get_ports {req_ready rgn_done rsp_* miss_valid miss_line* wb_valid wb_line* wb_data* ctl_flushed ctl_idle ctl_spec scan_out*}]
+set_output_delay {*}$clk_outside -max 450 $registered_outputs
+set_output_delay {*}$clk_outside -min 0 $registered_outputs
