@@ -7,6 +7,7 @@ top=$2
 clocks=$3
 shift 3
 mkdir -p "$folder"
+rm -f "$folder/scan_shift_dut.svh" "$folder/shift.log"
 
 clock_options=()
 for clock in $clocks; do
