@@ -472,7 +472,7 @@ Resets
    * - both
      - both of the above
 
-A port accepts no transfer while the logic behind it is in reset. The first access may be made in the first cycle in which ``ready`` is high.
+Data outputs (``ldN_rdata``, ``ldN_rtag``, ``l2_req_addr``, ``l2_req_id``, ``l2_wb_addr``, ``l2_wb_data``) are undefined while their ``valid`` is low, and can be unknown in simulation. Every other output is known once reset has acted. A port accepts no transfer while the logic behind it is in reset. The first access may be made in the first cycle in which ``ready`` is high.
 
 Sleep and wake
 --------------
