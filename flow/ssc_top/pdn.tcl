@@ -1,0 +1,79 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SC -pin_pattern {^VDD_SC$} -power
+global_connect
+
+# partition row: a domain of its own over the banks and their channels
+set row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ssc_bank"} continue
+  set box [$inst getBBox]
+  if {$row eq ""} {
+    set row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    set row [list [expr {min([lindex $row 0], [$box xMin])}] [expr {min([lindex $row 1], [$box yMin])}] \
+      [expr {max([lindex $row 2], [$box xMax])}] [expr {max([lindex $row 3], [$box yMax])}]]
+  }
+}
+lassign [lmap value $row {expr {$value / double($dbu)}}] row_west row_south row_east row_north
+create_voltage_domain partition_row -area [list $row_west $row_south $row_east $row_north]
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -region partition_row -power VDD_SC -ground VSS
+
+# Straps from M7 up are set in die coordinates, so that both domains put them on the same lines
+# and every bump (40 um pitch, first column at x 20) lands on an M9 pair.
+proc offset_from {origin position pitch} {
+  expr {fmod(fmod($position - $origin, $pitch) + $pitch, $pitch)}
+}
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set m7_first 4.608
+set m8_first 4.2
+set m9_first 15.2
+
+# top cells and tables on VDD
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.24 \
+  -offset [offset_from $core_west $m7_first 10.24]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 \
+  -offset [offset_from $core_south $m8_first 10]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.4 -pitch 40 \
+  -offset [offset_from $core_west $m9_first 40]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name tables -macro -cells {fakeram_256x64} -voltage_domains CORE -halo 2
+add_pdn_connect -grid tables -layers {M4 M5}
+
+# banks on VDD_SC
+# M5 and M6 land only in the channels, where the banks leave room. The grid builder wants them there
+# to close its check of the channels between macros.
+define_pdn_grid -name partition_row -voltage_domains partition_row -starts_with POWER -pins M9
+add_pdn_stripe -grid partition_row -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid partition_row -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid partition_row -layer M7 -width 0.544 -spacing 0.352 -pitch 10.24 \
+  -offset [offset_from $row_west $m7_first 10.24]
+add_pdn_stripe -grid partition_row -layer M8 -width 1.6 -spacing 3.4 -pitch 10 \
+  -offset [offset_from $row_south $m8_first 10]
+add_pdn_stripe -grid partition_row -layer M9 -width 1.6 -spacing 6.4 -pitch 40 \
+  -offset [offset_from $row_west $m9_first 40]
+add_pdn_connect -grid partition_row -layers {M5 M6}
+add_pdn_connect -grid partition_row -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition_row -layers {M7 M8}
+add_pdn_connect -grid partition_row -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name banks -macro -cells {ssc_bank} -voltage_domains partition_row
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
