@@ -14,6 +14,9 @@ TOP_NETLIST := build/synth/ssc_top/ssc_top.v
 .PHONY: all synth bank-place bank-equivalence ci ci-bank-place ci-eqcheck ci-early ci-floorplan bank-picture clean-bank
 all: bank-place
 
+# continuous integration; included rules add their own targets to CI_TARGETS
+CI_TARGETS := ci-bank-place ci-eqcheck ci-floorplan ci-early
+
 include tools/tools.mk
 -include model/rules.mk
 -include flow/ssc_top/rules.mk
@@ -48,6 +51,38 @@ $(BANK_RESULTS)/3_place.def $(BANK_RESULTS)/3_place.v: $(BANK_NETLIST) constrain
 	done
 	$(BANK_FLOW) place > $(BANK_WORK)/flow.log 2>&1 || { tail -30 $(BANK_WORK)/flow.log; exit 1; }
 	@touch $(BANK_RESULTS)/3_place.def $(BANK_RESULTS)/3_place.v
+
+# placed bank checks
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+BANK_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_64x28.lef
+OPENROAD := openroad -no_splash -exit
+
+ci-bank-place: bank-place
+	CHECK_LEFS='$(BANK_LEFS)' CHECK_LIBERTY='$(KIT_SS_LIBERTY) $(BANK_MACRO_LIBERTY)' \
+	CHECK_DEF=$(BANK_RESULTS)/3_place.def CHECK_SDC=constraints/ssc_bank_func.sdc \
+	CHECK_SUPPLIES='VDD_SC VSS' CHECK_OUT=$(BANK_WORK) \
+	$(OPENROAD) scripts/check_placed.tcl > $(BANK_WORK)/check_placed.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|  )|passed, " $(BANK_WORK)/check_placed.log; test $$status -eq 0
+
+ci: $(CI_TARGETS)
+
+# equivalence of the placed bank and its RTL
+ci-eqcheck: bank-equivalence
+
+# early sign-off of both levels' constraints
+ci-early: bank-place $(TOP_NETLIST)
+	signoff run signoff/ssc_bank.toml -j $(NUM_CORES) --early $(BANK_RESULTS)/3_place.def --out build/ssc_bank/early
+	signoff run signoff/ssc_top.toml -j $(NUM_CORES) --early $(TOP_NETLIST) --out build/synth/ssc_top/early
+
+# floorplan and scan targets of the bank
+ci-floorplan: bank-place
+	FLOOR_LEFS='$(BANK_LEFS)' FLOOR_DEF=$(BANK_RESULTS)/3_place.def FLOOR_CONFIG=flow/ssc_bank/config.mk \
+	FLOOR_UTILIZATION=53 FLOOR_UTILIZATION_TOLERANCE=3 FLOOR_HALO=2 FLOOR_CHANNEL=14 \
+	FLOOR_PIN_EDGE=south FLOOR_SUPPLY_LAYER=M6 FLOOR_TOP_LAYER=M6 \
+	FLOOR_CHAINS=2 FLOOR_SCAN_ENABLE=scan_en FLOOR_ENABLE_FANOUT=64 \
+	scripts/check_floorplan > $(BANK_WORK)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|  |chain|utilization)|passed, " $(BANK_WORK)/check_floorplan.log; test $$status -eq 0
 
 clean-bank:
 	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/objects $(BANK_WORK)/reports

@@ -171,3 +171,6 @@ dict for {port indexes} $chains {
   }
 }
 close $report
+
+# the new buffers join the supplies
+global_connect
