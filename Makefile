@@ -84,5 +84,12 @@ ci-floorplan: bank-place
 	scripts/check_floorplan > $(BANK_WORK)/check_floorplan.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|  |chain|utilization)|passed, " $(BANK_WORK)/check_floorplan.log; test $$status -eq 0
 
+# picture of the placed bank
+bank-picture: build/ssc_bank/placed.png
+
+build/ssc_bank/placed.png: $(BANK_RESULTS)/3_place.def scripts/picture.tcl
+	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) scripts/picture.tcl > build/ssc_bank/picture.log 2>&1
+
 clean-bank:
 	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/objects $(BANK_WORK)/reports
