@@ -4,17 +4,6 @@ PNR_EXE := /usr/local/bin/laypnr
 EQUIV_EXE := eqcheck
 SIM_EXE := poppy
 
-# slow corner, RVT first so that flops and clock buffers are RVT
-KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-KIT_SS_LIBERTY := $(foreach vt,RVT LVT SLVT,\
-  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
-BANK_MACRO_LIBERTY := $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram7_64x28.lib
-TOP_MACRO_LIBERTY := $(KIT_LIB)/fakeram_256x64.lib
-
 # DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops and clock gates
 # come only from the layout's swap and from the RTL
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* SDF* ICG*
