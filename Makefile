@@ -6,6 +6,19 @@ BANK_RTL ?= rtl/ssc_pkg.sv $(filter-out rtl/ssc_pkg.sv,$(sort $(wildcard rtl/ssc
 TOP_RTL ?= rtl/ssc_pkg.sv $(sort $(wildcard rtl/ssc_top*.sv)) rtl/ssc_bank.sv \
            rtl/ssc_ram_256x64.sv rtl/ssc_clock_gate.sv rtl/ssc_sync.sv rtl/ssc_reset_sync.sv rtl/ssc_clamp.sv
 
+# kit libraries, RVT first so that synthesis takes RVT flops and clock buffers
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_liberty = $(foreach vt,RVT LVT SLVT,\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+KIT_SS_LIBERTY := $(call kit_liberty,SS)
+KIT_FF_LIBERTY := $(call kit_liberty,FF)
+BANK_MACRO_LIBERTY := $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram7_64x28.lib
+TOP_MACRO_LIBERTY := $(KIT_LIB)/fakeram_256x64.lib
+
 BANK_WORK := $(CURDIR)/build/ssc_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/ssc_bank/base
 BANK_NETLIST := build/synth/ssc_bank/ssc_bank.v
@@ -83,6 +96,22 @@ ci-floorplan: bank-place
 	FLOOR_CHAINS=2 FLOOR_SCAN_ENABLE=scan_en FLOOR_ENABLE_FANOUT=64 \
 	scripts/check_floorplan > $(BANK_WORK)/check_floorplan.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|  |chain|utilization)|passed, " $(BANK_WORK)/check_floorplan.log; test $$status -eq 0
+
+# timing and LEF views of the placed bank for the top
+BANK_VIEWS := $(BANK_WORK)/views
+bank-views: $(BANK_VIEWS)/ssc_bank.lef $(BANK_VIEWS)/ssc_bank_slow.lib $(BANK_VIEWS)/ssc_bank_fast.lib
+
+$(BANK_VIEWS)/ssc_bank.lef $(BANK_VIEWS)/ssc_bank_slow.lib: $(BANK_RESULTS)/3_place.def flow/ssc_bank/views.tcl constraints/ssc_bank_func.sdc
+	@mkdir -p $(BANK_VIEWS)
+	VIEW_CORNER=slow VIEW_LIBERTY='$(KIT_SS_LIBERTY) $(BANK_MACRO_LIBERTY)' VIEW_DB=$(BANK_RESULTS)/3_place.odb \
+	VIEW_SDC=constraints/ssc_bank_func.sdc VIEW_DIR=$(BANK_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	$(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_VIEWS)/slow.log 2>&1 || { tail -20 $(BANK_VIEWS)/slow.log; exit 1; }
+
+$(BANK_VIEWS)/ssc_bank_fast.lib: $(BANK_RESULTS)/3_place.def flow/ssc_bank/views.tcl constraints/ssc_bank_func.sdc
+	@mkdir -p $(BANK_VIEWS)
+	VIEW_CORNER=fast VIEW_LIBERTY='$(KIT_FF_LIBERTY) $(BANK_MACRO_LIBERTY)' VIEW_DB=$(BANK_RESULTS)/3_place.odb \
+	VIEW_SDC=constraints/ssc_bank_func.sdc VIEW_DIR=$(BANK_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	$(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_VIEWS)/fast.log 2>&1 || { tail -20 $(BANK_VIEWS)/fast.log; exit 1; }
 
 # picture of the placed bank
 bank-picture: build/ssc_bank/placed.png

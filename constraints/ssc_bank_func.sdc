@@ -17,7 +17,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x28]
 
 # drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The bank's timing views for the top are written without the port driver,
+# which the model would otherwise count into every arc.
+if {![info exists ::bank_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
