@@ -1,5 +1,3 @@
-# Holds the placed bank and the flow's settings to the floorplan and scan
-# targets that the Makefile passes in the environment.
 set passed 0
 set failed 0
 

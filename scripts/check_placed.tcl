@@ -1,6 +1,3 @@
-# Holds a placed block to what the later stages take for granted: every name
-# in its constraints matches, every endpoint is constrained, every macro is
-# legal and every supply pin reaches the grid.
 set passed 0
 set failed 0
 

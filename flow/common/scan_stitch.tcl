@@ -1,9 +1,5 @@
-# Chains are stitched by location once global placement has settled the
-# flops: each clock's scan flops are walked in a serpentine over bands of ten
-# rows and cut into equal runs, one run a chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_height [expr {10 * $row_height}]
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
@@ -93,7 +89,7 @@ set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) :
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
 dict for {port indexes} $chains {
-  # serpentine order
+  # serpentine over bands of ten rows
   set keyed {}
   foreach inst [dict get $flops $port] {
     lassign [$inst getLocation] x y

@@ -1,6 +1,3 @@
-# Every rising-edge flop with a scan twin in the kit becomes that twin. The kit
-# has no scan_replace, so each is rebuilt in odb under its old name with its
-# D, CLK and QN nets, and SE joins the scan enable; SI waits for the stitch.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set enable [$block findNet $::env(SCAN_ENABLE)]
@@ -8,6 +5,8 @@ if {$enable eq "NULL"} {
   error "no scan enable net $::env(SCAN_ENABLE)"
 }
 
+# The kit has no scan_replace, so each flop is rebuilt as its scan twin under
+# its old name, with SE on the scan enable. SI stays open until the stitch.
 set swapped 0
 set plain {}
 foreach inst [$block getInsts] {

@@ -1,4 +1,4 @@
-# views of the placed design for the simulator, equivalence and sign-off
+# placed views
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog $::env(RESULTS_DIR)/3_place.v
 
