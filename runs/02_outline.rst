@@ -62,6 +62,9 @@ out buffers that the stitch adds after the grid was built had no supply::
 The stitch now ends with global_connect, and the check passes. The placed
 netlist was proved equal to the RTL with scan_en held low, in 14 s.
 
-Not run: clock tree, routing, extraction, the fast corner and the shift
-mode's timing. The slack above rests on ideal clocks, estimated wires and
+In shift mode, at 10 ns with scan_en held high, the worst setup slack is
++8,850 ps and the worst hold slack +19.8 ps, on fill line registers fed
+from the bank's inputs.
+
+Not run: clock tree, routing, extraction and the fast corner. The slack above rests on ideal clocks, estimated wires and
 the typical-only SRAM views with a 10% derate, so it is an estimate.
