@@ -34,6 +34,7 @@ include tools/tools.mk
 -include model/rules.mk
 -include flow/ssc_top/rules.mk
 -include tb/rules.mk
+-include checks/rules.mk
 
 synth: $(BANK_NETLIST) $(TOP_NETLIST)
 
