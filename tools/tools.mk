@@ -29,7 +29,7 @@ build/synth/ssc_top/ssc_top.v: $(TOP_RTL) constraints/ssc_top_func.sdc tools/syn
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs in in/. Scan outputs are
 # taken off both sides and scan_en is held low.
-BANK_EQUIV := $(realpath build)/ssc_bank/equivalence
+BANK_EQUIV := $(or $(realpath build),$(CURDIR)/build)/ssc_bank/equivalence
 comma := ,
 empty :=
 space := $(empty) $(empty)
