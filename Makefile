@@ -24,7 +24,7 @@ BANK_RESULTS := $(BANK_WORK)/results/asap7/ssc_bank/base
 BANK_NETLIST := build/synth/ssc_bank/ssc_bank.v
 TOP_NETLIST := build/synth/ssc_top/ssc_top.v
 
-.PHONY: all synth bank-place bank-equivalence ci ci-bank-place ci-eqcheck ci-early ci-floorplan bank-picture clean-bank
+.PHONY: all synth bank-place bank-equivalence bank-views ci ci-bank-place ci-eqcheck ci-early ci-floorplan bank-picture clean-bank
 all: bank-place
 
 # continuous integration; included rules add their own targets to CI_TARGETS
