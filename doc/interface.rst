@@ -77,7 +77,7 @@ Clocks, resets and power
    * - ``pwr_sleep_req``
      - in
      - 1
-     - level; high requests core sleep, low requests wake
+     - level, synchronous to ``clk``; high requests core sleep, low requests wake
    * - ``pwr_sleep_ack``
      - out
      - 1
