@@ -75,6 +75,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/ssc_ref_model.sv",
   "macros": [
+    "ssc_bank",
     "fakeram_256x64",
     "fakeram7_64x28"
   ],
