@@ -24,7 +24,7 @@ BANK_RESULTS := $(BANK_WORK)/results/asap7/ssc_bank/base
 BANK_NETLIST := build/synth/ssc_bank/ssc_bank.v
 TOP_NETLIST := build/synth/ssc_top/ssc_top.v
 
-.PHONY: all synth bank-place bank-equivalence bank-views ci ci-bank-place ci-eqcheck ci-early ci-floorplan bank-picture clean-bank
+.PHONY: all synth bank-place bank-equivalence bank-views bank-handoff ci ci-bank-place ci-eqcheck ci-early ci-floorplan bank-picture clean-bank
 all: bank-place
 
 # continuous integration; included rules add their own targets to CI_TARGETS
@@ -38,33 +38,66 @@ include tools/tools.mk
 
 synth: $(BANK_NETLIST) $(TOP_NETLIST)
 
-# bank layout through placement
-# The flow's own dependencies miss the netlist (taken as given) and the
-# hooks, so a database older than the script of its stage is removed first.
+# bank layout
+# The flow's own dependencies go by dates and miss the netlist and the hooks.
+# Each stage's scripts are summed instead, and a stage whose sum differs from
+# the one stored beside its database is removed, so that the flow redoes it
+# and all after it. The hooks are passed with -o so that their dates alone
+# redo nothing.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/ssc_bank/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BANK_WORK) \
-  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(BANK_NETLIST) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 
 BANK_STAGE_SCRIPTS := 1_synth:flow/ssc_bank/config.mk 2_1_floorplan:flow/common/scan_swap.tcl \
   2_1_floorplan:flow/ssc_bank/pins.tcl 2_2_floorplan_macro:flow/ssc_bank/macros.tcl \
   2_4_floorplan_pdn:flow/ssc_bank/pdn.tcl 3_3_place_gp:flow/common/scan_stitch.tcl \
-  3_5_place_dp:flow/common/write_placed.tcl
+  3_5_place_dp:flow/common/write_placed.tcl 4_1_cts:flow/ssc_bank/clock_tree.tcl \
+  4_1_cts:flow/ssc_bank/clock_repair.tcl
+BANK_STAGES := $(sort $(foreach pair,$(BANK_STAGE_SCRIPTS),$(firstword $(subst :, ,$(pair)))))
+BANK_HOOKS := $(sort $(foreach pair,$(BANK_STAGE_SCRIPTS),$(CURDIR)/$(lastword $(subst :, ,$(pair)))))
 
-bank-place: $(BANK_RESULTS)/3_place.def
+BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/ssc_bank/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BANK_WORK) \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(BANK_NETLIST) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc \
+  $(addprefix -o ,$(BANK_HOOKS))
 
-$(BANK_RESULTS)/3_place.def $(BANK_RESULTS)/3_place.v: $(BANK_NETLIST) constraints/ssc_bank_func.sdc \
-    $(wildcard flow/ssc_bank/*) $(wildcard flow/common/*)
+.PHONY: bank-inputs bank-cts bank-grt bank-route bank-final
+bank-inputs: $(BANK_NETLIST) constraints/ssc_bank_func.sdc
 	@mkdir -p $(BANK_RESULTS)
 	@cmp -s $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v || { cp $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v; rm -f $(BANK_RESULTS)/1_synth.odb; }
 	@cmp -s constraints/ssc_bank_func.sdc $(BANK_RESULTS)/1_2_yosys.sdc || { cp constraints/ssc_bank_func.sdc $(BANK_RESULTS)/1_2_yosys.sdc; rm -f $(BANK_RESULTS)/1_synth.odb; }
-	@for pair in $(BANK_STAGE_SCRIPTS); do \
-	  stage=$${pair%%:*}; script=$${pair#*:}; \
-	  if [ $$script -nt $(BANK_RESULTS)/$$stage.odb ]; then rm -f $(BANK_RESULTS)/$$stage.odb; fi; \
+	@for stage in $(BANK_STAGES); do \
+	  sum=$$(for pair in $(BANK_STAGE_SCRIPTS); do \
+	    if [ "$${pair%%:*}" = $$stage ]; then sha256sum "$${pair#*:}"; fi; done | sha256sum | cut -c1-64); \
+	  if [ "$$sum" != "$$(cat $(BANK_RESULTS)/$$stage.sum 2>/dev/null)" ]; then \
+	    rm -f $(BANK_RESULTS)/$$stage.odb; echo $$sum > $(BANK_RESULTS)/$$stage.sum; \
+	  fi; \
 	done
+
+bank-place: bank-inputs
 	$(BANK_FLOW) place > $(BANK_WORK)/flow.log 2>&1 || { tail -30 $(BANK_WORK)/flow.log; exit 1; }
-	@touch $(BANK_RESULTS)/3_place.def $(BANK_RESULTS)/3_place.v
+
+$(BANK_RESULTS)/3_place.def $(BANK_RESULTS)/3_place.v: bank-place ;
+
+# clock tree, with setup and hold repair against the propagated clock
+bank-cts: bank-inputs
+	$(BANK_FLOW) cts > $(BANK_WORK)/flow.log 2>&1 || { tail -30 $(BANK_WORK)/flow.log; exit 1; }
+	@grep -h "^clock:" $(BANK_WORK)/logs/asap7/ssc_bank/base/4_1_cts.log
+	@sed -n '1,/^worst slack/p' $(BANK_WORK)/reports/asap7/ssc_bank/base/4_cts_timing.rpt
+
+# global route, judged before detailed routing
+bank-grt: bank-inputs
+	$(BANK_FLOW) grt > $(BANK_WORK)/flow.log 2>&1 || { tail -30 $(BANK_WORK)/flow.log; exit 1; }
+	@grep -h -A12 "Final congestion report" $(BANK_WORK)/logs/asap7/ssc_bank/base/5_1_grt.log | tail -12
+	@grep -h "^tns\|^wns\|^worst slack" $(BANK_WORK)/reports/asap7/ssc_bank/base/5_global_route.rpt 2>/dev/null || true
+
+# detailed route and fill
+bank-route: bank-inputs
+	$(BANK_FLOW) route > $(BANK_WORK)/flow.log 2>&1 || { tail -30 $(BANK_WORK)/flow.log; exit 1; }
+	@grep -h "Number of violations\|Total wire length =" $(BANK_WORK)/logs/asap7/ssc_bank/base/5_2_route.log | tail -2
+
+# final database, DEF, netlist, SPEF and GDS
+bank-final: bank-inputs
+	$(BANK_FLOW) finish > $(BANK_WORK)/flow.log 2>&1 || { tail -30 $(BANK_WORK)/flow.log; exit 1; }
 
 # placed bank checks
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -98,28 +131,33 @@ ci-floorplan: bank-place
 	scripts/check_floorplan > $(BANK_WORK)/check_floorplan.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|  |chain|utilization)|passed, " $(BANK_WORK)/check_floorplan.log; test $$status -eq 0
 
-# timing and LEF views of the placed bank for the top
+# hand-off views of the routed bank
+# Each timing view is written in a session of its own, from the SDC without
+# the port driver, against the routed bank's SPEF. Port shapes of the GDS are
+# copied onto drawn metal so that the top's wires land on them.
 BANK_VIEWS := $(BANK_WORK)/views
-bank-views: $(BANK_VIEWS)/ssc_bank.lef $(BANK_VIEWS)/ssc_bank_slow.lib $(BANK_VIEWS)/ssc_bank_fast.lib
+BANK_FINAL := $(BANK_RESULTS)/6_final
+bank_view = VIEW_CORNER=$(1) VIEW_LIBERTY='$(2) $(BANK_MACRO_LIBERTY)' VIEW_DB=$(BANK_FINAL).odb \
+  VIEW_SDC=constraints/ssc_bank_func.sdc VIEW_SPEF=$(BANK_FINAL).spef VIEW_DIR=$(BANK_VIEWS) \
+  $(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_VIEWS)/$(1).log 2>&1 || { tail -20 $(BANK_VIEWS)/$(1).log; exit 1; }
 
-$(BANK_VIEWS)/ssc_bank.lef $(BANK_VIEWS)/ssc_bank_slow.lib: $(BANK_RESULTS)/3_place.def flow/ssc_bank/views.tcl constraints/ssc_bank_func.sdc
+bank-handoff: bank-final
 	@mkdir -p $(BANK_VIEWS)
-	VIEW_CORNER=slow VIEW_LIBERTY='$(KIT_SS_LIBERTY) $(BANK_MACRO_LIBERTY)' VIEW_DB=$(BANK_RESULTS)/3_place.odb \
-	VIEW_SDC=constraints/ssc_bank_func.sdc VIEW_DIR=$(BANK_VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	$(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_VIEWS)/slow.log 2>&1 || { tail -20 $(BANK_VIEWS)/slow.log; exit 1; }
+	klayout -zz -rd source=$(BANK_FINAL).gds -rd target=$(BANK_VIEWS)/ssc_bank.gds \
+	  -r flow/common/pin_metal.py > $(BANK_VIEWS)/gds.log 2>&1 || { tail -20 $(BANK_VIEWS)/gds.log; exit 1; }
+	@grep "^pins:" $(BANK_VIEWS)/gds.log
+	cp $(BANK_FINAL).v $(BANK_VIEWS)/ssc_bank.v
+	cp $(BANK_FINAL).spef $(BANK_VIEWS)/ssc_bank.spef
+	$(call bank_view,slow,$(KIT_SS_LIBERTY))
+	$(call bank_view,fast,$(KIT_FF_LIBERTY))
+	@ls $(BANK_VIEWS)/ssc_bank*
 
-$(BANK_VIEWS)/ssc_bank_fast.lib: $(BANK_RESULTS)/3_place.def flow/ssc_bank/views.tcl constraints/ssc_bank_func.sdc
-	@mkdir -p $(BANK_VIEWS)
-	VIEW_CORNER=fast VIEW_LIBERTY='$(KIT_FF_LIBERTY) $(BANK_MACRO_LIBERTY)' VIEW_DB=$(BANK_RESULTS)/3_place.odb \
-	VIEW_SDC=constraints/ssc_bank_func.sdc VIEW_DIR=$(BANK_VIEWS) FLOW_HOME=$(FLOW_HOME) \
-	$(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_VIEWS)/fast.log 2>&1 || { tail -20 $(BANK_VIEWS)/fast.log; exit 1; }
+bank-views: bank-handoff
 
-# picture of the placed bank
-bank-picture: build/ssc_bank/placed.png
-
-build/ssc_bank/placed.png: $(BANK_RESULTS)/3_place.def scripts/picture.tcl
-	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	$(OPENROAD) scripts/picture.tcl > build/ssc_bank/picture.log 2>&1
+# picture of the routed bank
+bank-picture: bank-final
+	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$(BANK_FINAL).def PICTURE_PNG=$(BANK_WORK)/routed.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) scripts/picture.tcl > $(BANK_WORK)/picture.log 2>&1 || { tail -20 $(BANK_WORK)/picture.log; exit 1; }
 
 clean-bank:
 	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/objects $(BANK_WORK)/reports

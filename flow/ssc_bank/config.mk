@@ -9,6 +9,9 @@ export PLATFORM = asap7
 # libraries
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -22,6 +25,7 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ssc_pkg.sv \
                        $(PROJECT_ROOT)/rtl/ssc_clock_gate.sv
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/ssc_bank/ssc_bank.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ssc_bank_func.sdc
+export BANK_SDC_FILE = $(SDC_FILE)
 
 # floorplan
 export DIE_AREA = 0 0 125.28 85.05
@@ -52,3 +56,17 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/write_placed.tcl
 # scan
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = clk:0 clk:1
+
+# clock tree
+# The tree is built for skew alone. Timing is repaired in the hook after it,
+# once the SDC has been read again so that the port budgets follow the tree.
+export PRE_CTS_TCL = $(BANK_FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/clock_repair.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# final report
+export PWR_NETS_VOLTAGES = VDD_SC 0.63
+export GND_NETS_VOLTAGES = VSS 0.0
