@@ -25,4 +25,4 @@ to_ns = "peak_end_ns"
 [files]
 synth = "build/synth/ssc_bank/ssc_bank.v"
 def = "build/ssc_bank/results/asap7/ssc_bank/base/6_final.def"
-gds = "build/ssc_bank/results/asap7/ssc_bank/base/6_final.gds"
+gds = "build/ssc_bank/views/ssc_bank.gds"

@@ -8,13 +8,21 @@ foreach liberty $::env(VIEW_LIBERTY) {
 }
 read_db $::env(VIEW_DB)
 
+# constraints without the port driver
+# The view's arcs would otherwise carry the driving cell's delay, which the
+# top adds again from its own drivers.
 set ::bank_views 1
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
+report_worst_slack -max
+report_worst_slack -min
 write_timing_model -library_name ssc_bank_$corner $out/ssc_bank_$corner.lib
+
+# abstract and constraints, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/ssc_bank.lef
+  write_sdc -no_timestamp $out/ssc_bank.sdc
 }
