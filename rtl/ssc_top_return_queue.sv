@@ -39,13 +39,15 @@ module ssc_top_return_queue
   logic [2:0]                         write_pointer;
   logic [3:0]                         count;
   logic [3:0]                         used;
-  logic [3:0]                         used_next;
+  logic                               credit_with_return;
+  logic                               credit_without_return;
 
-  logic                               out_free;
   logic                               fifo_empty;
-  logic                               take_first;
-  logic                               pop_fifo;
-  logic [2:0]                         push_count;
+  logic                               has_next;
+  logic [ENTRY_BITS-1:0]              next_entry;
+  logic                               out_free;
+  logic                               take;
+  logic [DEPTH-1:0][2:0]              distance;
   logic [DEPTH-1:0]                   entry_write;
   logic [DEPTH-1:0][ENTRY_BITS-1:0]   entry_next;
 
@@ -66,20 +68,19 @@ module ssc_top_return_queue
     end
   end
 
-  assign out_free = ~rvalid | rready;
-  assign fifo_empty = (count == '0);
-  assign take_first = out_free & fifo_empty & (|incoming);
-  assign pop_fifo = out_free & ~fifo_empty;
-  assign push_count = incoming_count - {2'b00, take_first};
-
-  // entry writes: response of rank r goes to write_pointer + r, one less when the first one bypasses
+  // Every response is written to the queue, even one that goes straight to the
+  // return register, so that the entry writes and pointers never wait for rready.
+  // An entry takes the response whose rank is its distance from the write pointer.
   always_comb begin
-    entry_write = '0;
-    entry_next = entry;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (incoming[bank] && !(take_first && rank[bank] == '0)) begin
-        entry_write[write_pointer + rank[bank] - {2'b00, take_first}] = 1'b1;
-        entry_next[write_pointer + rank[bank] - {2'b00, take_first}] = incoming_entry[bank];
+    for (int index = 0; index < DEPTH; index++) begin
+      distance[index] = 3'(index) - write_pointer;
+      entry_write[index] = 1'b0;
+      entry_next[index] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (incoming[bank] && rank[bank] == distance[index]) begin
+          entry_write[index] = 1'b1;
+          entry_next[index] = incoming_entry[bank];
+        end
       end
     end
   end
@@ -92,6 +93,15 @@ module ssc_top_return_queue
     end
   end
 
+  // next return, chosen before rready is known
+  assign fifo_empty = (count == '0);
+  assign has_next = ~fifo_empty | (|incoming);
+  assign next_entry = fifo_empty ? first_entry : entry[read_pointer];
+
+  // rready only picks between the held return and the next one
+  assign out_free = ~rvalid | rready;
+  assign take = out_free & has_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -99,35 +109,37 @@ module ssc_top_return_queue
       count <= '0;
       rvalid <= 1'b0;
     end else begin
-      read_pointer <= read_pointer + {2'b00, pop_fifo};
-      write_pointer <= write_pointer + push_count;
-      count <= count + {1'b0, push_count} - {3'b000, pop_fifo};
-      if (out_free) begin
-        rvalid <= ~fifo_empty | (|incoming);
+      write_pointer <= write_pointer + incoming_count;
+      if (take) begin
+        read_pointer <= read_pointer + 3'd1;
+        count <= count + {1'b0, incoming_count} - 4'd1;
+      end else begin
+        count <= count + {1'b0, incoming_count};
       end
+      rvalid <= has_next | (rvalid & ~rready);
     end
   end
 
   // return register
   always_ff @(posedge clk) begin
-    if (pop_fifo) begin
-      {rtag, rdata} <= entry[read_pointer];
-    end else if (take_first) begin
-      {rtag, rdata} <= first_entry;
+    if (take) begin
+      {rtag, rdata} <= next_entry;
     end
   end
 
   // one credit for every load from acceptance until the port takes its return
-  assign used_next = used + {3'b000, accept} - {3'b000, rvalid & rready};
-  assign credit_next = (used_next < 4'(CREDITS));
-  assign drained = (used == {3'b000, rvalid} + count);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
     end else begin
-      used <= used_next;
+      used <= used + {3'b000, accept} - {3'b000, rvalid & rready};
     end
   end
+
+  // credit after this edge, with and without a return, so that rready only picks one
+  assign credit_with_return = (used < 4'(CREDITS)) | ~accept;
+  assign credit_without_return = (used < 4'(CREDITS - 1)) | ((used == 4'(CREDITS - 1)) & ~accept);
+  assign credit_next = (rvalid & rready) ? credit_with_return : credit_without_return;
+  assign drained = (used == {3'b000, rvalid} + count);
 
 endmodule
