@@ -182,8 +182,8 @@ module ssc_top
   logic open_next;
   logic ret_allow_next;
   logic ctl_flush;
-  logic iso_n;
-  logic clamp_open;
+  logic [BANKS-1:0] iso_n;
+  logic [BANKS-1:0] clamp_open;
   logic bank_rst_n;
   logic bank_clock_on;
   logic sc_on;
@@ -425,7 +425,7 @@ module ssc_top
   );
 
   // scan mode holds the clamps open and the rail on, so shifting the sequencer is harmless
-  assign clamp_open = iso_n | scan_mode;
+  assign clamp_open = iso_n | {BANKS{scan_mode}};
   assign pwr_sc_on = sc_on | scan_mode;
 
   // banks
@@ -477,7 +477,7 @@ module ssc_top
   ssc_clamp #(
     .WIDTH (CLAMP_BITS)
   ) u_clamp_bank0 (
-    .iso_n    (clamp_open),
+    .iso_n    (clamp_open[0]),
     .data_in  ({raw_req_ready[0], raw_rgn_done[0], raw_rsp_valid[0], raw_rsp_id[0], raw_rsp_data[0], raw_rsp_written[0], raw_rsp_overflow[0], raw_miss_valid[0], raw_miss_line[0], raw_wb_valid[0], raw_wb_line[0], raw_wb_data[0], raw_ctl_flushed[0], raw_ctl_idle[0], raw_ctl_spec[0], raw_scan_out[0]}),
     .data_out ({bank_ready[0], rgn_done[0], rsp_valid[0], rsp_id[0], rsp_data[0], rsp_written[0], rsp_overflow[0], miss_valid[0], miss_line[0], wb_valid[0], wb_line[0], wb_data[0], ctl_flushed[0], ctl_idle[0], ctl_spec[0], bank_scan_out[0]})
   );
@@ -530,7 +530,7 @@ module ssc_top
   ssc_clamp #(
     .WIDTH (CLAMP_BITS)
   ) u_clamp_bank1 (
-    .iso_n    (clamp_open),
+    .iso_n    (clamp_open[1]),
     .data_in  ({raw_req_ready[1], raw_rgn_done[1], raw_rsp_valid[1], raw_rsp_id[1], raw_rsp_data[1], raw_rsp_written[1], raw_rsp_overflow[1], raw_miss_valid[1], raw_miss_line[1], raw_wb_valid[1], raw_wb_line[1], raw_wb_data[1], raw_ctl_flushed[1], raw_ctl_idle[1], raw_ctl_spec[1], raw_scan_out[1]}),
     .data_out ({bank_ready[1], rgn_done[1], rsp_valid[1], rsp_id[1], rsp_data[1], rsp_written[1], rsp_overflow[1], miss_valid[1], miss_line[1], wb_valid[1], wb_line[1], wb_data[1], ctl_flushed[1], ctl_idle[1], ctl_spec[1], bank_scan_out[1]})
   );
@@ -583,7 +583,7 @@ module ssc_top
   ssc_clamp #(
     .WIDTH (CLAMP_BITS)
   ) u_clamp_bank2 (
-    .iso_n    (clamp_open),
+    .iso_n    (clamp_open[2]),
     .data_in  ({raw_req_ready[2], raw_rgn_done[2], raw_rsp_valid[2], raw_rsp_id[2], raw_rsp_data[2], raw_rsp_written[2], raw_rsp_overflow[2], raw_miss_valid[2], raw_miss_line[2], raw_wb_valid[2], raw_wb_line[2], raw_wb_data[2], raw_ctl_flushed[2], raw_ctl_idle[2], raw_ctl_spec[2], raw_scan_out[2]}),
     .data_out ({bank_ready[2], rgn_done[2], rsp_valid[2], rsp_id[2], rsp_data[2], rsp_written[2], rsp_overflow[2], miss_valid[2], miss_line[2], wb_valid[2], wb_line[2], wb_data[2], ctl_flushed[2], ctl_idle[2], ctl_spec[2], bank_scan_out[2]})
   );
@@ -636,7 +636,7 @@ module ssc_top
   ssc_clamp #(
     .WIDTH (CLAMP_BITS)
   ) u_clamp_bank3 (
-    .iso_n    (clamp_open),
+    .iso_n    (clamp_open[3]),
     .data_in  ({raw_req_ready[3], raw_rgn_done[3], raw_rsp_valid[3], raw_rsp_id[3], raw_rsp_data[3], raw_rsp_written[3], raw_rsp_overflow[3], raw_miss_valid[3], raw_miss_line[3], raw_wb_valid[3], raw_wb_line[3], raw_wb_data[3], raw_ctl_flushed[3], raw_ctl_idle[3], raw_ctl_spec[3], raw_scan_out[3]}),
     .data_out ({bank_ready[3], rgn_done[3], rsp_valid[3], rsp_id[3], rsp_data[3], rsp_written[3], rsp_overflow[3], miss_valid[3], miss_line[3], wb_valid[3], wb_line[3], wb_data[3], ctl_flushed[3], ctl_idle[3], ctl_spec[3], bank_scan_out[3]})
   );

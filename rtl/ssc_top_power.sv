@@ -1,4 +1,6 @@
-module ssc_top_power (
+module ssc_top_power
+  import ssc_pkg::*;
+(
   input  logic clk,
   input  logic rst_n,
 
@@ -18,7 +20,7 @@ module ssc_top_power (
 
   // banks
   output logic ctl_flush,
-  output logic iso_n,
+  output logic [BANKS-1:0] iso_n,
   output logic bank_rst_n,
   output logic bank_clock_on
 );
@@ -137,7 +139,7 @@ module ssc_top_power (
       sc_on <= 1'b1;
       sleep_ack <= 1'b0;
       ctl_flush <= 1'b0;
-      iso_n <= 1'b0;
+      iso_n <= '0;
       bank_rst_n <= 1'b0;
       bank_clock_on <= 1'b1;
     end else begin
@@ -151,7 +153,8 @@ module ssc_top_power (
       sc_on <= (state_next != POWER_OFF) & (state_next != ASLEEP);
       sleep_ack <= (state_next == ASLEEP) | (sleep_ack & (state_next != RUN));
       ctl_flush <= (state_next == FLUSH) | (state_next == CLAMP);
-      iso_n <= (state_next == RUN) | (state_next == DRAIN) | (state_next == FLUSH);
+      // one iso_n copy for each bank, so that no register drives the clamps of the whole row
+      iso_n <= {BANKS{(state_next == RUN) | (state_next == DRAIN) | (state_next == FLUSH)}};
       bank_rst_n <= (state_next == WAKE_RELEASE) | (state_next == RUN) | (state_next == DRAIN) | (state_next == FLUSH) | (state_next == CLAMP);
       bank_clock_on <= (state_next != GATE_OFF) & (state_next != POWER_OFF) & (state_next != ASLEEP) & (state_next != WAKE_POWER);
     end
