@@ -96,6 +96,7 @@ module ssc_top_request_xbar
   logic                                rgn_s2_rollback;
   logic                                barrier;
 
+  logic [BANKS-1:0]                    bank_ready_seen;
   logic [BANKS-1:0]                    s2_valid;
   logic [BANKS-1:0]                    s2_store;
   logic [BANKS-1:0]                    s2_from_st1;
@@ -184,6 +185,17 @@ module ssc_top_request_xbar
     end
   end
 
+  // bank ready, registered
+  // The bank takes the requests that arrive in the two cycles after req_ready
+  // falls, so a grant may still use the value of the cycle before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ready_seen <= '0;
+    end else begin
+      bank_ready_seen <= bank_ready;
+    end
+  end
+
   // age-ordered grant
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -195,7 +207,7 @@ module ssc_top_request_xbar
       if (slot < 4) begin
         hold[slot] = hold[slot] | table_busy;
       end
-      grant[slot] = slot_valid[slot] & slot_head[slot] & ~hold[slot] & ~blocked[slot] & bank_ready[slot_bank[slot]];
+      grant[slot] = slot_valid[slot] & slot_head[slot] & ~hold[slot] & ~blocked[slot] & bank_ready_seen[slot_bank[slot]];
     end
     for (int port = 0; port < 4; port++) begin
       port_grant[port] = grant[port*2] | grant[port*2+1];
