@@ -37,12 +37,15 @@ module ssc_top_fault_detector
     ACK
   } state_t;
 
-  state_t             state;
-  logic               req_sync;
-  logic               table_op;
-  logic [1:0]         table_enable;
-  logic               table_write;
-  logic [1:0][63:0]   table_rdata;
+  state_t               state;
+  logic                 req_sync;
+  logic                 table_op;
+  logic [1:0]           table_enable;
+  logic                 table_write;
+  logic [1:0][63:0]     table_rdata;
+  logic [1:0]           command_type;
+  logic [PAGE_BITS-1:0] command_index;
+  logic [63:0]          command_data;
 
   // command request into clk
   ssc_sync u_req_sync (
@@ -51,6 +54,17 @@ module ssc_top_fault_detector
     .async_in (cmd_req),
     .sync_out (req_sync)
   );
+
+  // command capture
+  // The hclk command registers are read only here, at the edge that starts a
+  // command, so that none of them reaches the table or the crossbar.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && req_sync) begin
+      command_type <= cmd_type;
+      command_index <= cmd_index;
+      command_data <= cmd_data;
+    end
+  end
 
   // The handshake and PROT_EN are cleared only when both resets are asserted, so a
   // command stays whole across either reset alone and PROT_EN survives them.
@@ -69,8 +83,8 @@ module ssc_top_fault_detector
         end
         EXECUTE: begin
           cmd_error <= ~rst_n;
-          if (rst_n && cmd_type == CMD_CTRL) begin
-            prot_en <= cmd_data[0];
+          if (rst_n && command_type == CMD_CTRL) begin
+            prot_en <= command_data[0];
           end
           state <= HOLD1;
         end
@@ -98,15 +112,15 @@ module ssc_top_fault_detector
   always_ff @(posedge clk) begin
     if (!power_on_rst_n) begin
       cmd_rdata <= '0;
-    end else if (state == HOLD1 && !cmd_error && cmd_type == CMD_READ) begin
+    end else if (state == HOLD1 && !cmd_error && command_type == CMD_READ) begin
       cmd_rdata <= table_rdata[0];
     end
   end
 
   // a table command takes both tables for one cycle and holds off store lookups
-  assign table_op = (state == EXECUTE) & rst_n & (cmd_type == CMD_WRITE | cmd_type == CMD_READ);
+  assign table_op = (state == EXECUTE) & rst_n & (command_type == CMD_WRITE | command_type == CMD_READ);
   assign table_busy = table_op;
-  assign table_write = table_op & (cmd_type == CMD_WRITE);
+  assign table_write = table_op & (command_type == CMD_WRITE);
 
   assign table_enable[0] = table_op | lookup_valid[0];
   assign table_enable[1] = table_op | lookup_valid[1];
@@ -115,8 +129,8 @@ module ssc_top_fault_detector
     .clk        (clk),
     .enable     (table_enable[0]),
     .write      (table_write),
-    .address    (table_op ? cmd_index : lookup_page[0]),
-    .write_data (cmd_data),
+    .address    (table_op ? command_index : lookup_page[0]),
+    .write_data (command_data),
     .read_data  (table_rdata[0])
   );
 
@@ -124,8 +138,8 @@ module ssc_top_fault_detector
     .clk        (clk),
     .enable     (table_enable[1]),
     .write      (table_write),
-    .address    (table_op ? cmd_index : lookup_page[1]),
-    .write_data (cmd_data),
+    .address    (table_op ? command_index : lookup_page[1]),
+    .write_data (command_data),
     .read_data  (table_rdata[1])
   );
 
