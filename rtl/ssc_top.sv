@@ -414,6 +414,7 @@ module ssc_top
     .sleep_ack      (pwr_sleep_ack),
     .region_open    (region_open),
     .ret_accept     (rgn_accept),
+    .ret_ready      (ret_ready),
     .drain_quiet    (drain_quiet),
     .flush_done     (flush_done),
     .open_next      (open_next),

@@ -47,9 +47,12 @@ module ssc_top_port_queue #(
   end
 
   // payload
+  // The free slot takes the payload in every cycle that the port is ready, valid
+  // or not, so that in_valid stays off the data enables. No slot is used before
+  // it is valid.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      if (push && push_slot == slot[0]) begin
+      if (ready_q && push_slot == slot[0]) begin
         slot_data[slot] <= in_data;
       end
     end

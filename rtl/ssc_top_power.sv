@@ -13,6 +13,7 @@ module ssc_top_power
   // the rest of the top
   input  logic region_open,
   input  logic ret_accept,
+  input  logic ret_ready,
   input  logic drain_quiet,
   input  logic flush_done,
   output logic open_next,
@@ -46,6 +47,8 @@ module ssc_top_power
   logic       sc_good;
   logic [2:0] step;
   logic       step_clear;
+  logic       sleep_accept;
+  logic       drain_settled;
 
   // The regulator input is not reset, so that a wake after rst_n sees the rail at once.
   ssc_sync u_sc_good_sync (
@@ -79,12 +82,12 @@ module ssc_top_power
         end
       end
       RUN: begin
-        if (sleep_req && (!region_open || ret_accept)) begin
+        if (sleep_accept || (sleep_req && !region_open)) begin
           state_next = DRAIN;
         end
       end
       DRAIN: begin
-        if (step == 3'd3 && drain_quiet && !ret_accept) begin
+        if (drain_settled && !ret_ready) begin
           state_next = FLUSH;
         end
       end
@@ -120,6 +123,9 @@ module ssc_top_power
     endcase
   end
 
+  // quiet for three cycles in DRAIN
+  assign drain_settled = (state == DRAIN) & (step >= 3'd3) & drain_quiet;
+
   // step counts cycles in a state; in DRAIN and FLUSH it counts cycles of a steady condition
   always_comb begin
     step_clear = (state_next != state);
@@ -136,6 +142,7 @@ module ssc_top_power
       state <= RESET;
       step <= '0;
       sleep_req <= 1'b0;
+      sleep_accept <= 1'b0;
       sc_on <= 1'b1;
       sleep_ack <= 1'b0;
       ctl_flush <= 1'b0;
@@ -145,6 +152,8 @@ module ssc_top_power
     end else begin
       state <= state_next;
       sleep_req <= pwr_sleep_req;
+      // a region end before sleep is registered first, so ret_commit never reaches the state
+      sleep_accept <= ret_accept & sleep_req & (state == RUN);
       if (step_clear) begin
         step <= '0;
       end else if (step != '1) begin
@@ -160,7 +169,11 @@ module ssc_top_power
     end
   end
 
-  assign open_next = (state_next == RUN);
-  assign ret_allow_next = (state_next == RUN) | (state_next == DRAIN);
+  // A region end accepted while sleep is requested closes the ports at once,
+  // one cycle before the state leaves RUN.
+  assign open_next = (state_next == RUN) & ~(sleep_req & ret_accept);
+
+  // ret_ready falls before the flush starts, so that no commit or rollback meets it
+  assign ret_allow_next = (state_next == RUN) | ((state_next == DRAIN) & ~drain_settled);
 
 endmodule

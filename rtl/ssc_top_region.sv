@@ -38,6 +38,7 @@ module ssc_top_region
 
   logic [PENDING_BITS-1:0] pending;
   logic [PENDING_BITS-1:0] pending_next;
+  logic [1:0]              st_accepted;
   logic [3:0]              verdicts;
   logic                    busy;
   logic                    busy_next;
@@ -49,12 +50,14 @@ module ssc_top_region
   assign accept_rollback = ret_rollback | ret_overflow | ret_smc_fault;
 
   // stores without a verdict
+  // A store is counted one cycle after acceptance, which is still before its
+  // verdict, so that stN_valid stays off the counter.
   always_comb begin
     verdicts = {3'b000, fault[0]} + {3'b000, fault[1]};
     for (int bank = 0; bank < BANKS; bank++) begin
       verdicts = verdicts + {3'b000, bank_written[bank]} + {3'b000, bank_overflow[bank]};
     end
-    pending_next = pending + PENDING_BITS'(st_accept[0]) + PENDING_BITS'(st_accept[1]) - PENDING_BITS'(verdicts);
+    pending_next = pending + PENDING_BITS'(st_accepted[0]) + PENDING_BITS'(st_accepted[1]) - PENDING_BITS'(verdicts);
   end
 
   // done in every bank: registered flags plus this cycle's clamped pulses
@@ -64,6 +67,7 @@ module ssc_top_region
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
+      st_accepted <= '0;
       busy <= 1'b0;
       done_seen <= '0;
       ret_ready <= 1'b0;
@@ -71,13 +75,14 @@ module ssc_top_region
       region_open <= 1'b0;
     end else begin
       pending <= pending_next;
+      st_accepted <= st_accept;
       busy <= busy_next;
       if (ret_done) begin
         done_seen <= '0;
       end else if (busy) begin
         done_seen <= done_seen | bank_rgn_done;
       end
-      ret_ready <= allow_next & ~busy_next & (pending_next == '0);
+      ret_ready <= allow_next & ~busy_next & (pending_next == '0) & ~(|st_accept);
       accepted <= accept;
       region_open <= (region_open & ~accept) | (|st_accept);
     end
