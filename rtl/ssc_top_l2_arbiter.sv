@@ -46,6 +46,7 @@ module ssc_top_l2_arbiter
   logic [1:0]       miss_last;
   logic             req_valid_next;
   logic [BANKS-1:0] fill_done;
+  logic [BANKS-1:0] wb_held;
 
   assign miss_take = miss_valid & miss_ready;
   assign req_valid_next = (l2_req_valid & ~l2_req_ready) | (|miss_take);
@@ -55,7 +56,7 @@ module ssc_top_l2_arbiter
       fill_done[bank] = fill_valid[bank];
     end
     outstanding_next = (outstanding & ~fill_done) | miss_take;
-    miss_candidate = miss_valid & ~outstanding_next;
+    miss_candidate = miss_valid & ~outstanding_next & ~wb_held;
     miss_pick = '0;
     for (int step = BANKS; step >= 1; step--) begin
       if (miss_candidate[2'(miss_last + 2'(step))]) begin
@@ -134,6 +135,17 @@ module ssc_top_l2_arbiter
 
   assign wb_take = wb_valid & wb_ready;
   assign out_free = ~l2_wb_valid | l2_wb_ready;
+
+  // A bank counts its writeback as done once the chain takes it, so its misses
+  // wait here until the L2 has the line. Otherwise a miss to that line could
+  // reach the L2 ahead of the writeback.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wb_held[bank] = wb_take[bank]
+                    | (stage_valid[bank/2] & (stage_odd[bank/2] == bank[0]))
+                    | (l2_wb_valid & (l2_wb_addr[1:0] == bank[1:0]));
+    end
+  end
 
   always_comb begin
     stage_move = '0;
