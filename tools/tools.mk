@@ -58,3 +58,7 @@ bank-equivalence: $(BANK_RESULTS)/3_place.v
 	  echo "report_json: 'report.json'"; } > $(BANK_EQUIV)/job.yaml
 	cd $(BANK_EQUIV) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; echo "equivalence: exit $$status"; test $$status -eq 0
+
+# top clock tree
+# -max_skew is the layout tool's own bound; without it the tree builder spends skew on timing.
+TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
