@@ -108,3 +108,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# scan enable across the clocks
+# scan_en carries an input delay against each clock, so that the flops of each
+# domain see the tester's 250 ps against their own clock. The pairs that start
+# on one clock and end on the other are no paths of the tester, and the bound
+# above would otherwise time the clk flops against hclk's edge.
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
