@@ -35,8 +35,8 @@ module ssc_top_return_queue
   logic [ENTRY_BITS-1:0]              first_entry;
 
   logic [DEPTH-1:0][ENTRY_BITS-1:0]   entry;
-  logic [2:0]                         read_pointer;
-  logic [2:0]                         write_pointer;
+  logic [3:0]                         read_pointer;
+  logic [3:0]                         write_pointer;
   logic [3:0]                         count;
   logic [3:0]                         used;
   logic                               credit_with_return;
@@ -73,7 +73,7 @@ module ssc_top_return_queue
   // An entry takes the response whose rank is its distance from the write pointer.
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
-      distance[index] = 3'(index) - write_pointer;
+      distance[index] = 3'(index) - write_pointer[2:0];
       entry_write[index] = 1'b0;
       entry_next[index] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -94,9 +94,12 @@ module ssc_top_return_queue
   end
 
   // next return, chosen before rready is known
-  assign fifo_empty = (count == '0);
+  // The pointers count to 16 over the 8 entries, so that their difference is the
+  // fill and no counter waits for the responses.
+  assign count = write_pointer - read_pointer;
+  assign fifo_empty = (write_pointer == read_pointer);
   assign has_next = ~fifo_empty | (|incoming);
-  assign next_entry = fifo_empty ? first_entry : entry[read_pointer];
+  assign next_entry = fifo_empty ? first_entry : entry[read_pointer[2:0]];
 
   // rready only picks between the held return and the next one
   assign out_free = ~rvalid | rready;
@@ -106,15 +109,11 @@ module ssc_top_return_queue
     if (!rst_n) begin
       read_pointer <= '0;
       write_pointer <= '0;
-      count <= '0;
       rvalid <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + incoming_count;
+      write_pointer <= write_pointer + {1'b0, incoming_count};
       if (take) begin
-        read_pointer <= read_pointer + 3'd1;
-        count <= count + {1'b0, incoming_count} - 4'd1;
-      end else begin
-        count <= count + {1'b0, incoming_count};
+        read_pointer <= read_pointer + 4'd1;
       end
       rvalid <= has_next | (rvalid & ~rready);
     end
