@@ -39,6 +39,7 @@ module ssc_top_fault_detector
 
   state_t               state;
   logic                 req_sync;
+  logic                 table_step;
   logic                 table_op;
   logic [1:0]           table_enable;
   logic                 table_write;
@@ -56,8 +57,8 @@ module ssc_top_fault_detector
   );
 
   // command capture
-  // The hclk command registers are read only here, at the edge that starts a
-  // command, so that none of them reaches the table or the crossbar.
+  // The hclk command registers are read only at the edge that starts a command,
+  // here and into table_step, so that none of them reaches the table or the crossbar.
   always_ff @(posedge clk) begin
     if (state == IDLE && req_sync) begin
       command_type <= cmd_type;
@@ -71,6 +72,7 @@ module ssc_top_fault_detector
   always_ff @(posedge clk) begin
     if (!power_on_rst_n) begin
       state <= IDLE;
+      table_step <= 1'b0;
       cmd_ack <= 1'b0;
       cmd_error <= 1'b0;
       prot_en <= 1'b0;
@@ -79,9 +81,11 @@ module ssc_top_fault_detector
         IDLE: begin
           if (req_sync) begin
             state <= EXECUTE;
+            table_step <= (cmd_type == CMD_WRITE) | (cmd_type == CMD_READ);
           end
         end
         EXECUTE: begin
+          table_step <= 1'b0;
           cmd_error <= ~rst_n;
           if (rst_n && command_type == CMD_CTRL) begin
             prot_en <= command_data[0];
@@ -117,9 +121,11 @@ module ssc_top_fault_detector
     end
   end
 
-  // a table command takes both tables for one cycle and holds off store lookups
-  assign table_op = (state == EXECUTE) & rst_n & (command_type == CMD_WRITE | command_type == CMD_READ);
-  assign table_busy = table_op;
+  // A table command takes both tables for its EXECUTE cycle and holds off store
+  // lookups. table_step marks that cycle, so that the hold reaches the crossbar
+  // straight from a register.
+  assign table_op = table_step & rst_n;
+  assign table_busy = table_step;
   assign table_write = table_op & (command_type == CMD_WRITE);
 
   assign table_enable[0] = table_op | lookup_valid[0];
