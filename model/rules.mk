@@ -1,0 +1,56 @@
+# protocol models, run outside ci
+
+MODEL_DIR := build/model
+MODELS := region bank_pipeline
+RUMUR_FLAGS := --threads 2 --pack-state off --deadlock-detection stuck
+MODEL_TIMEOUT := 300
+
+# each rule below, switched off, must make its model fail
+region_RULES := WAIT_FOR_VERDICTS HOLD_MISS_ON_WRITEBACK L2_WRITEBACK_FIRST \
+	L2_LINK_RESET SLEEP_AFTER_REGION SLEEP_AFTER_NEXT_REGION REGION_OP_FIRST
+bank_pipeline_RULES := BYPASS_WRITE_BUFFER B1_SEES_REGION_OP B2_RECHECKS_SELECT \
+	VICTIM_READS_SELECT REGION_OP_WAITS_FOR_OLDER
+
+.PHONY: model model-faults
+
+model: $(MODELS:%=$(MODEL_DIR)/%)
+	@for name in $(MODELS); do \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  echo "$$name: $$(grep -h 'states,' $(MODEL_DIR)/$$name.log | sed 's/^[[:space:]]*//')"; \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_DIR)/$$name.log; then \
+	    echo "$$name: failed (exit $$status), see $(MODEL_DIR)/$$name.log"; \
+	    exit 1; \
+	  fi; \
+	done
+
+$(MODELS:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: model/%.m
+	@mkdir -p $(MODEL_DIR)
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MODELS:%=$(MODEL_DIR)/%): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+model-faults:
+	@mkdir -p $(MODEL_DIR)/faults
+	@failed=0; \
+	for name in $(MODELS); do \
+	  for rule in $$(case $$name in region) echo $(region_RULES);; *) echo $(bank_pipeline_RULES);; esac); do \
+	    variant=$(MODEL_DIR)/faults/$$name-$$rule; \
+	    sed "s/^  $$rule: true;/  $$rule: false;/" model/$$name.m > $$variant.m; \
+	    if ! grep -q "^  $$rule: false;" $$variant.m; then \
+	      echo "$$name $$rule: rule not found"; failed=1; continue; \
+	    fi; \
+	    rumur $(RUMUR_FLAGS) --output $$variant.c $$variant.m > /dev/null \
+	      && cc -O2 -mcx16 -o $$variant $$variant.c -lpthread \
+	      || { echo "$$name $$rule: build failed"; failed=1; continue; }; \
+	    timeout $(MODEL_TIMEOUT) $$variant > $$variant.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q 'error(s) found' $$variant.log; then \
+	      echo "$$name $$rule off: $$(grep -h -A2 'error trace for' $$variant.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	    else \
+	      echo "$$name $$rule off: no error found (exit $$status)"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
