@@ -1,0 +1,460 @@
+Kirkenes-SSC specification
+==========================
+
+Kirkenes-SSC is the speculative store cache of one core of a code-morphing CPU. It keeps the stores of the open translation region apart from committed data, so that the retire unit can commit or roll back a region in a few cycles. The block is built in ASAP7 at 800 MHz as two levels. The always-on top ``ssc_top`` lies on ``VDD``. The bank partition ``ssc_bank`` lies on the switched rail ``VDD_SC`` and is hardened once and placed four times as ``u_bank0`` to ``u_bank3``, west to east.
+
+Ports, ordering, registers, resets and sleep as seen from outside are fixed in the interface specification. This document describes how the block meets them, the floorplan and clocking, the budgets and the results of the protocol models.
+
+Organization
+------------
+
+The address fields are given in the interface specification, Address fields. Bits [6:5] select the bank, so consecutive lines fall in consecutive banks. Each bank is 2-way set associative with ``SETS`` sets (64, or 32 if trial synthesis forces it) of 32-byte lines, which is 4 KB of committed data a bank at 64 sets.
+
+Every 64-bit word has two copies, A and B, in separate data macros. A select bit names the copy that holds committed data, and a speculative bit says that the other copy holds newer data of the open region. A line is speculative when any of its words is. Select, speculative, valid, dirty and replacement bits are flops, so that a reset clears them in one cycle and a commit or rollback changes all of them at one edge.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+     - role
+   * - ``u_data_way0_copy_a``, ``u_data_way0_copy_b``, ``u_data_way1_copy_a``, ``u_data_way1_copy_b`` in each bank
+     - ``fakeram_256x64``
+     - 4 a bank
+     - word copies A and B of each way, addressed by set and word
+   * - ``u_tag_way0``, ``u_tag_way1`` in each bank
+     - ``fakeram7_64x28``
+     - 2 a bank
+     - tag of each line (27 bits at 64 sets, 28 at 32)
+   * - ``u_table0``, ``u_table1`` in the fault detector
+     - ``fakeram_256x64``
+     - 2 in the top
+     - chunk masks of 256 pages, one copy for each store port
+
+That gives 24 macros in the banks and 2 in the top.
+
+.. list-table:: Access to the copies
+   :header-rows: 1
+
+   * - access
+     - copy read
+     - copy written
+   * - load
+     - the speculative copy if the word is speculative, else the select copy
+     - none
+   * - first store to a word in a region
+     - the select copy
+     - the other copy, and the speculative bit is set
+   * - later store to the word
+     - the speculative copy
+     - the same copy
+   * - fill
+     - none
+     - each word into the copy its select bit names
+   * - victim or flush read
+     - the select copy
+     - none
+
+A commit flips the select bit and clears the speculative bit of every speculative word. A rollback only clears the speculative bits. A speculative line is never chosen as a victim, and writebacks read only select copies, so no speculative data reaches the L2.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - store and load ports
+     - port register, two-entry queue, registered ``ready``
+   * - request crossbar
+     - grants each bank one request a cycle, oldest first over the four queues
+   * - fault detector
+     - reads the protection table of the store's port and gives each store its verdict
+   * - region controller
+     - counts stores without a verdict, accepts and broadcasts commit and rollback, holds the overflow and fault reports
+   * - return crossbar
+     - takes bank responses to the two load return queues
+   * - L2 arbiter
+     - sends misses, routes fills by id, arbitrates writebacks onto the one 256-bit link
+   * - AHB-Lite registers
+     - configuration, status and table commands, crossing into ``clk`` by handshake
+   * - power sequencer
+     - sleep and wake, flush, clamps, bank resets, bank clock gates and the regulator handshake
+   * - clamps
+     - one AND gate on ``VDD`` behind every bank output bit, held low while ``iso_n`` is low
+
+The request crossbar grants a bank to a queue head only when no older request for that bank waits in another queue. Requests accepted at one edge are ordered commit or rollback first, then ``st0``, ``st1``, ``ld0`` and ``ld1``, so every bank sees its requests in acceptance order.
+
+Pipeline
+--------
+
+Loads and stores pass the top in the same number of stages, and every bank input and output is registered at the bank boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - port register
+     - request accepted
+   * - 1
+     - top
+     - bank decode, arbitration, page index to the protection table
+   * - 2
+     - top
+     - table read and chunk check, request and verdict into the bank input register
+   * - 3
+     - bank B1
+     - select and speculative lookup, tag and data macro addresses
+   * - 4
+     - bank B2
+     - tag compare, way select, write-buffer forwarding, byte merge, response register
+   * - 5
+     - top
+     - clamp, return crossbar, return register
+   * - 6
+     - load port
+     - data at the pins, sampled at the end of the cycle
+
+A load hit therefore returns in 6 cycles against the bound of 7. A commit or rollback accepted at edge 0 reaches the bank input register at the end of cycle 2, takes effect at the end of cycle 3, and ``ret_done`` rises in cycle 4 without conflict.
+
+Bank pipeline rules
+~~~~~~~~~~~~~~~~~~~
+
+B1 reads one copy of each way, chosen by the word's select and speculative bits. The store in B2 and a commit or rollback that takes effect at the end of the B1 cycle are taken into that choice. In particular a rollback that takes effect at the end of the cycle makes B1 read the select copy.
+
+B2 must use the select and speculative state as it stands after every request and region command ordered before its request. Where that state names a copy other than the one B1 read, the word is in the write buffer. The pipeline model proves this for every reachable case, so B2 never needs a macro that B1 did not read.
+
+The write buffer has two entries, each holding a merged word with its way, copy and word address. A merge into a word that is already buffered updates that entry. An entry is written to its macro at the first edge at which that macro is neither read nor written, oldest first, one entry a macro at each edge. Loads and merges take a buffered word from the buffer. An access stalls in B1 only when it finds both entries full. A stall reads no macro, so at least one entry drains at that edge, and no access waits more than two cycles.
+
+A commit or rollback takes effect at the end of the first cycle in which it is held in the bank and no request older than it is in B1 or waits for replay. It is ordered after the request in B2 and ahead of the request in B1. The top sends a commit or rollback only when every older store has its verdict, so a region command never meets an older store in the bank.
+
+A line's dirty bit is set by the commit that makes one of its words committed. A rollback leaves the dirty bit as it was.
+
+Misses
+~~~~~~
+
+A miss in B2 stalls the bank. The request in B2 and the one in B1 are replayed in order after the fill, ahead of any new request. The victim is an invalid way if there is one, else the least recently used way that is not speculative. The bank waits until the write buffer is empty before it reads a victim or writes a fill. A dirty victim is read, a word a cycle, from its select copies into the writeback buffer. A writeback stays in the bank until the L2 accepts it, and a miss to a line still held there waits for that acceptance.
+
+A store miss to a set whose two lines are both speculative is dropped and reported as overflow, and the bank goes on. A load miss to such a set is sent to the L2 and answered from the fill buffer without allocating a line.
+
+Region controller
+~~~~~~~~~~~~~~~~~
+
+``ret_ready`` is high only when every store accepted before it has its verdict (written, faulted or overflowed) and the last commit or rollback is done in every bank. A drop is therefore always reported before the region can end. The overflow and fault reports stay set until the region ends, and a commit of a region that dropped a store is carried out as a rollback.
+
+A commit or rollback accepted at the same edge as a store is ordered ahead of it, so the store opens the next region.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - setup uncertainty
+     - hold uncertainty
+     - feeds
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - 35 ps
+     - 8 ps
+     - the top, and each bank through its own clock gate
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps
+     - 8 ps
+     - the AHB registers and their side of the crossings
+
+``clk`` and ``hclk`` are asynchronous. Every crossing goes through ``ssc_sync`` (two flops) or the AHB command handshake, and is timed with a maximum delay of one ``clk`` period and no hold check. ``clk`` enters at the south edge under the partition row, ``hclk`` on the west edge.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hrst_n`` the ``hclk`` domain. Each passes its own two-flop synchronizer, and the logic resets synchronously, so every flop can be a scan flop. The top drives each bank's ``rst_n`` synchronously to the bank's clock. What a reset of either domain alone does at the ports, and the first access after it, is fixed in the interface specification, Resets. Inside the block, ``rst_n`` alone clears the cache state flops without writeback, empties every queue, ends the open region and clears its reports, and drops every ``valid`` of the L2 link. ``hrst_n`` alone resets the AHB registers, while a table command already handed to ``clk`` is carried out whole.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_mode``
+     - behaviour
+   * - ``func``
+     - ``clk`` 800 MHz, ``hclk`` 400 MHz
+     - low
+     - normal operation
+   * - ``shift``
+     - both at 100 MHz
+     - high
+     - clamps held open, ``pwr_sc_on`` held high, bank clock gates enabled through their test enable
+
+Scan is full scan with muxed scan flops, in 11 chains that each stay inside one level and one clock (the interface specification, Scan). Holding the clamps open and ``pwr_sc_on`` high in ``shift`` keeps a pattern shifted through the sequencer's flops from clamping the bank chains or switching ``VDD_SC`` off.
+
+Power domains and sequencing
+----------------------------
+
+``VDD`` feeds the top, including both protection tables, so the tables and ``PROT_EN`` survive sleep. ``VDD_SC`` feeds the four banks and is switched by the package regulator. There are no isolation cells. Every bank output passes an AND gate on ``VDD`` (``ssc_clamp``), which the power intent names as the isolation of ``PD_BANK`` on ``iso_n``.
+
+Sleep runs these steps in order:
+
+1. The store and load ports close once no region is open (see ``sleep_commit_store`` under Protocol models, Findings).
+2. Every accepted load and store completes, and the sequencer waits until no word is speculative.
+3. Each bank flushes its dirty lines (``ctl_flush`` until ``ctl_flushed``).
+4. ``iso_n`` falls, the banks are reset and their clocks gated.
+5. ``pwr_sc_on`` falls and ``pwr_sleep_ack`` rises.
+
+Wake runs them backwards after ``pwr_sc_good`` rises, with the bank clocks released while their reset is held, and the cache empty.
+
+Floorplan
+---------
+
+The die is a strip between the load-store and retire units on the north side and the L2 on the south side. The partition row runs along the north edge. The top's logic lies in a west region and in a south band under the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent (um)
+     - content
+   * - die
+     - 586 x 125
+     - aspect 4.7 to 1
+   * - west region
+     - x 0 to 50
+     - both protection tables stacked on the west edge, AHB registers and crossings, fault detector, power sequencer
+   * - partition row
+     - y 39.69 to 124.74, x 52 to 583.12
+     - four banks of 125.28 x 85.05 with 10 um channels
+   * - south band
+     - y 0 to 39.69
+     - ports, crossbars and region controller near the row centre, a clamp and clock gate band under each bank, L2 arbiter
+
+Bank size
+~~~~~~~~~
+
+Each bank holds 4 macros of 16.72 x 42 um (702 um2 each) and 2 of 14.63 x 6 um (88 um2 each), 2,985 um2 in all. The plan estimated 3,100 um2 of cells after repair, which at 53% utilization needs a core of 11,480 um2, about 136 x 85 um. The first synthesis at 64 sets gave 14,048 cells instead of the estimated 21,000. Placed with taps and scan it came to 5,376 um2 with the macros, and the clock tree and hold repair are estimated at 170 um2 more. That needs 10,460 um2 of core at 53%. The row height is kept at 85.05 um (315 rows of 0.27 um), so the bank is 125.28 um wide with a core of 124.20 x 83.97 um (10,429 um2). The cell figures rest on one placement with typical-only SRAM models and are redone after the first routed bank.
+
+The four data macros lie along the bank's north edge in two facing pairs, R0 and MY, with their pins toward a 14 um channel that holds their read and write logic. The tag macros lie beside the pair channels. Request, response and L2 pins are on the bank's south edge.
+
+Die width and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Four banks and three 10 um channels need 4 x 125.28 + 3 x 10 = 531.12 um. The row starts at x 52, after the 50 um west region and a 2 um gap, and ends at x 583.12, which leaves 2.88 um to the east edge of a 586 um die. The channels stay within the specification's 12 um. The height is the bank's 85.05 um, a 39.69 um south band and the core margin. The plan's die of 628 um rested on the estimated 136 um bank.
+
+Pins and bumps
+~~~~~~~~~~~~~~
+
+The 502 load-store and retire pins sit on M7 on the north edge, at two tracks of 0.064 um a pin, which is about 64 um. The corridor is centred on the channel between banks 1 and 2 (x 317.56), and a ``VDD_SC`` and ``VSS`` strap pair is kept about every 10 um through it. The pins run down over banks 1 and 2 to the south band, which thins the M7 feed of those two banks, so the top-level IR analysis reports them beside banks 0 and 3. Below M7 the strip between the banks' north edge and the die edge is blocked. The L2 link and ``clk`` leave on the south edge under the row centre. AHB, power handshake, scan, ``hclk`` and the resets are on the west edge above the tables.
+
+Bumps lie on a 40 um grid in rows at y 20, 60 and 100, in columns from x 20. Bumps over the partition row carry ``VDD_SC`` and ``VSS``, and the rest ``VDD`` and ``VSS``. The bump view is generated from the floorplan and gives the IR analysis its sources.
+
+Layers
+~~~~~~
+
+Banks route on M2 to M6 with their supply pins on M6. The top routes signals up to M7 and carries power on M7, M8 and M9.
+
+Budgets
+-------
+
+Bank boundary
+~~~~~~~~~~~~~
+
+Every bank input and output is registered inside the bank, except ``clk``, ``rst_n``, ``scan_en`` and the chain ends. The 1.25 ns period less the 35 ps setup uncertainty is shared between the top and the bank as follows. The delays are measured against the mean clock arrival at the bank's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ports
+     - top's part
+     - bank's part
+     - top's path
+   * - registered inputs (``req_*``, ``rgn_*``, ``fill_*``, ``miss_ready``, ``wb_ready``, ``ctl_flush``)
+     - 800 ps
+     - 415 ps, pin to input register
+     - table read 240, chunk check and grant 150, strip wire to the far bank 280 (670 ps at SS)
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - 600 ps
+     - 615 ps for the bank's buffer tree
+     - synchronizer or scan pin and 550 um of strip wire, about 500 ps
+   * - registered outputs
+     - 450 ps
+     - 765 ps, output register to pin
+     - clamp 25, 250 um of strip wire 130, return crossbar 100, and setup of the top register
+
+The top's own port budgets are the specification's: 500 ps at the load-store and retire ports, 560 ps at the L2 link and 1,250 ps at AHB, each as input and output delay.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% on each rail at 1.25 times the peak load. Static drop is linear in the load current, so this is 2.4% at peak. On ``VDD_SC`` the drops of the two levels add, and the limit is shared as 0.6% inside a bank, from its M6 pins, and 1.8% in the top, from the bumps to the bank pins. ``VDD`` is analysed at the top alone against the same 1.8%. The peak load is the sustained workload with both store ports writing first stores of a region to all four banks and both load ports busy. Each 256x64 macro counts 2.0 mW and each 64x28 macro 0.5 mW, so the macros of a bank draw 9 mW and those of the row 36 mW.
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - skew target
+     - insertion delay
+   * - bank
+     - 30 ps over all bank registers, SRAM clock pins hung on the register tree
+     - as built, written into the bank's timing view
+   * - top
+     - 30 ps over the top's registers and the bank port registers, counting each bank's insertion delay from its timing view
+     - as built, no bound
+
+The SRAM and table clock pins are hung on the register tree after it is built, because a separate macro tree would run ahead of the registers and hold repair would then pad every macro input. These targets are not yet measured at the top.
+
+Protocol models
+---------------
+
+Two Murphi models were checked with Rumur before the RTL they cover. ``make model`` builds and runs both, and ``make model-faults`` switches off each design rule of a model in turn and expects the model to fail. Both run outside CI.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time (2 threads)
+     - result
+   * - ``model/region.m``
+     - one set of one bank, one way, two lines, a port queue of three, two writeback entries, regions of one or two stores
+     - 566,752
+     - 16 s
+     - no error, every cover point reached
+   * - ``model/bank_pipeline.m``
+     - one set of one bank, two ways, three tags, two words a line, two write-buffer entries, one writeback entry, one region command a run
+     - 2,984,991
+     - 166 s
+     - no error, every cover point reached
+
+Region model
+~~~~~~~~~~~~
+
+The region model works at the message level. Its agents are the load-store and retire units, the port queue with the fault detector, the region controller, the power sequencer, the bank and an L2 whose request, fill and writeback channels are served in any order. A message that its receiver does not expect, such as a fill without a request, is an error. The model checks that a line lives in one way at most, that a dirty line is never also waiting for writeback, that a load returns the value its order gives, that a writeback carries only committed data, that a fill carries the latest committed data, that the L2 holds the committed value of every line that the bank does not hold, and that no commit makes a dropped store's region visible. Liveness is checked for sleep, for load returns and for the end of every region, and a state with no enabled rule is an error.
+
+It leaves out the second way (the victim choice is in the pipeline model), the select bits and copies, which it replaces by a committed and a speculative value, timing, and more than one bank. A reset is taken only while no sleep is requested, so a reset during sleep is not covered. A commit or rollback reaches the bank in order with the requests, as the crossbar guarantees.
+
+.. list-table:: Region model rules
+   :header-rows: 1
+
+   * - rule
+     - failure with the rule off
+   * - ``WAIT_FOR_VERDICTS``: ``ret_ready`` waits for the verdict of every older store
+     - region with a dropped store committed
+   * - ``HOLD_MISS_ON_WRITEBACK``: a miss waits while its line is in the writeback buffer
+     - fill of a line still waiting for writeback
+   * - ``L2_WRITEBACK_FIRST``: the L2 orders an accepted writeback before a later request for the line
+     - fill carries stale data
+   * - ``L2_LINK_RESET``: ``rst_n`` also resets the L2's end of the link
+     - fill without a request
+   * - ``SLEEP_AFTER_REGION``: the ports stay open until the open region ends
+     - deadlock
+   * - ``SLEEP_AFTER_NEXT_REGION``: a store accepted with the ending commit keeps the ports open
+     - deadlock
+   * - ``REGION_OP_FIRST``: a commit or rollback is ordered ahead of a store at the same edge
+     - one line holds words of two regions
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps the bank one clock edge at a time. Each edge takes at most one request, a commit or rollback, and the L2's writeback handshake, in any combination that the top can produce. It holds the data macros, the select, speculative, valid, dirty and replacement bits, B1 with its macro reads, B2, the write buffer with per-macro draining, replays, the miss, victim and fill sequence, the writeback buffer and the flush. A reference in acceptance order gives every load its expected value and every store its predicted verdict. Reading a copy that holds nothing of use is an error.
+
+Only the word at tag 0, word 0 carries data. Every other word stays zero, which is enough to show a word read from or written to the wrong place, because the design treats addresses alike. The model leaves out: the bank's input queue and skid (the top offers a request only when B1 can take it), L2 latency (a fill comes in the cycle after its request), zero-mask stores, loads of the third tag, more than one commit or rollback a run, more than one writeback entry and the second fill entry. A filled line gets its select bits cleared to copy A, where the bank keeps them, and a store marks its line dirty at B2, where the bank marks it at the commit. These cuts keep the run under five minutes.
+
+.. list-table:: Pipeline model rules
+   :header-rows: 1
+
+   * - rule
+     - failure with the rule off
+   * - ``BYPASS_WRITE_BUFFER``: loads and merges take a buffered word from the buffer
+     - B2 needs a copy that B1 did not read
+   * - ``B1_SEES_REGION_OP``: B1 takes a rollback that takes effect at the end of its cycle into its copy choice
+     - B2 needs a copy that B1 did not read
+   * - ``B2_RECHECKS_SELECT``: B2 uses the select and speculative state after every older request
+     - load returned a wrong value
+   * - ``VICTIM_READS_SELECT``: a victim is read from its select copies
+     - writeback carries a stale or speculative word
+   * - ``REGION_OP_WAITS_FOR_OLDER``: a commit or rollback waits until no older request is in B1 or waits for replay
+     - load returned a wrong value
+
+The model also asserts that a write-buffer stall drains at least one entry and lasts at most two cycles, and that the buffer never overflows.
+
+With ``DRAIN_BEFORE_VICTIM`` off the model still passes (2,944,001 states). A full write buffer stalls B1, and the edge that finds a miss reads no macro, so the buffer is always empty by the time a victim is read. The wait is kept, because it costs nothing during a miss and protects the victim read against any later change of the miss timing.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - model
+     - what happens
+     - decision
+   * - ``sleep_commit_store``
+     - region
+     - A sleep request arrives in an open region. The retire unit commits, and at the same edge a store opens the next region, which needs a second store before it can end. The ports close after the commit edge, so the second store is never accepted, the region never ends and the sequencer waits for it forever.
+     - The store and load ports close only after an edge at which no region is left open. A store accepted with the ending commit or rollback keeps them open until its region ends.
+   * - ``rollback_during_replay``
+     - pipeline
+     - A store makes word 0 of line A speculative. A load of line D misses in the same set, and a load of A word 0 right behind it is held for replay. A rollback accepted during the miss takes effect before the replayed load reads, and the load returns the committed value although it was accepted before the rollback.
+     - A commit or rollback waits in the bank until no older request is in B1 or waits for replay.
+   * - ``rollback_behind_stall``
+     - pipeline
+     - Two first stores to words 0 and 1 of one line fill the write buffer, and a load of word 0 behind them stalls one cycle in B1. A rollback that reaches the bank in that cycle takes effect before the load reads. The top cannot send a rollback this soon after the last store, so the case exists at the bank boundary only.
+     - Covered by the same rule.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+The two cases reachable from the top become directed runs of the testbench.
+
+``sleep_commit_store``:
+
+1. Load line A and wait for its return, so that A is resident.
+2. Store to A on ``st0`` (region R1) and wait until ``ret_ready`` is high.
+3. Raise ``pwr_sleep_req``.
+4. At one edge, commit R1 and store to line B on ``st0``. B is the first of two stores of region R2, so R2 may end only after its second store.
+5. Offer the second store, to line C, and expect it to be accepted. Then commit R2.
+6. Expect ``pwr_sleep_ack`` to rise. Lower ``pwr_sleep_req``, wait for wake, and expect loads of A, B and C to return the committed data of R1 and R2.
+
+The case fails if the store to C is never accepted, or if ``pwr_sleep_ack`` rises while R2 is open.
+
+``rollback_during_replay``:
+
+1. In one set of one bank, load lines A and C so that both ways are valid and clean, then load A again so that C is the least recently used way.
+2. Store to word 0 of A with mask 0x01 and a byte that differs from the committed one. Wait until ``ret_ready`` is high.
+3. Let the L2 hold back the next fill for at least 16 cycles.
+4. Load line D (a third tag of the same set) on ``ld0``, and in the next cycle load word 0 of A on ``ld0``.
+5. While the fill of D is held back, roll the region back.
+6. Release the fill.
+
+The load of A must return the stored byte, because it was accepted before the rollback. A load of A accepted after the rollback must return the committed value.
+
+``rollback_behind_stall`` needs a rollback at the bank in the cycle after the last store leaves B2, so it can be driven only at the bank boundary.
+
+Decisions
+~~~~~~~~~
+
+These were decided while writing the models:
+
+* For the power sequencer a region is open from its first store to the edge that accepts its commit or rollback, as it is for the region controller.
+* A store's verdict is predicted at acceptance. It overflows exactly when its line holds no word of the region and two other lines of its set do, and the bank must agree with that prediction.
+* A fill answers a load to a fully speculative set from the fill buffer and writes nothing, so no line is evicted for it.
+* Write-buffer entries of one word coalesce, and an entry of a rolled-back store that drains later writes only a copy that holds nothing of use.
+* The bank takes commit and rollback in order with its requests, not at a fixed latency, so ``ret_done`` can come later than 4 cycles when a miss is in progress. The bound of 4 cycles applies without conflict.
