@@ -472,7 +472,7 @@ Resets
    * - both
      - both of the above
 
-Data outputs (``ldN_rdata``, ``ldN_rtag``, ``l2_req_addr``, ``l2_req_id``, ``l2_wb_addr``, ``l2_wb_data``) are undefined while their ``valid`` is low, and can be unknown in simulation. Every other output is known once reset has acted. A port accepts no transfer while the logic behind it is in reset. The first access may be made in the first cycle in which ``ready`` is high.
+Data outputs (``ldN_rdata``, ``ldN_rtag``, ``l2_req_addr``, ``l2_req_id``, ``l2_wb_addr``, ``l2_wb_data``) are undefined while their ``valid`` is low, and can be unknown in simulation. Every other output is known once reset has acted. A port accepts no transfer while the logic behind it is in reset. The first access may be made in the first cycle in which ``ready`` is high. The AHB port keeps ``ahb_readyout`` high through reset, as AHB-Lite requires of a slave, and has no ready of its own to hold off a transfer, so the first AHB transfer may start at the third rising edge of ``hclk`` after ``hrst_n`` rises. A transfer started earlier is ignored, because the synchronized reset is still asserted.
 
 Sleep and wake
 --------------
