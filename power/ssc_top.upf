@@ -43,8 +43,13 @@ foreach {port width} $clamped_ports {
   incr clamp_bits $width
 }
 
-set clamp_instances {}
+# isolation
+# Every bank output passes one AND gate of u_clamp_bank0..3, placed in the
+# top on VDD, so each strategy names those gates and no cell is inserted.
+# Each bank has its own copy of iso_n. The gates also open while scan_mode
+# is high, which is never in functional use.
 foreach bank {0 1 2 3} {
+  set clamp_instances {}
   set bit [expr {$clamp_bits - 1}]
   foreach {port width} $clamped_ports {
     for {set index [expr {$width - 1}]} {$index >= 0} {incr index -1} {
@@ -53,16 +58,11 @@ foreach bank {0 1 2 3} {
       incr bit -1
     }
   }
+  set_isolation iso_bank$bank -domain PD_BANK -elements [list u_bank$bank] -applies_to outputs \
+    -isolation_supply SS_TOP -clamp_value 0 \
+    -isolation_signal u_power/iso_n\[$bank\] -isolation_sense low \
+    -location parent -instance $clamp_instances
 }
-
-# isolation
-# Every bank output passes one AND gate of u_clamp_bank0..3, placed in the
-# top on VDD, so the strategy names those gates and no cell is inserted. The
-# gates also open while scan_mode is high, which is never in functional use.
-set_isolation iso_bank_outputs -domain PD_BANK -applies_to outputs \
-  -isolation_supply SS_TOP -clamp_value 0 \
-  -isolation_signal u_power/iso_n -isolation_sense low \
-  -location parent -instance $clamp_instances
 
 # Both rails run at the same voltage.
 set_level_shifter no_shift_bank -domain PD_BANK -applies_to both -no_shift
