@@ -54,6 +54,31 @@ export PLACE_DENSITY = 0.35
 
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
+# Repairs size and buffer but never rebuild logic, so that every clamp stays the gate behind its
+# bank output and the netlist stays close to the synthesized one for the equivalence check.
+export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
+
+# clock tree
+# The tree is built for skew alone, and timing is repaired in the hook after it, once the SDC has
+# been read again so that the port budgets follow the tree.
+export TOP_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_repair.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+
+# final report
+# The drop is judged by sign-off from the bumps, so the flow's own analysis, which would feed every
+# top strap, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
 # scan
 export SCAN_ENABLE = scan_en
 export SCAN_ASYNC_INPUTS = rst_n hrst_n pwr_sleep_req pwr_sc_good

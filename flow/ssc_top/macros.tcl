@@ -48,6 +48,9 @@ foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
 utl::info FLW 905 "channels between the banks: $channels um"
 
 # clamps and the clock gate of each bank in a band under its pins
+# A buffer between a bank output and its clamp would float while VDD_SC is off, so the nets from the
+# bank outputs are kept from every later repair. The clamps themselves may be resized and buffered
+# behind, and the flow rebuilds no logic, so each stays the gate that the power intent names.
 set band_depth 4.32
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 foreach bank $banks {
@@ -59,14 +62,21 @@ foreach bank $banks {
   odb::dbBox_create $region [$box xMin] [expr {$top - int($band_depth * $dbu)}] [$box xMax] $top
   set group [odb::dbGroup_create $region bank_band$index]
   set members 0
+  set kept_nets 0
 
   foreach iterm [$bank getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     if {[$iterm isOutputSignal]} {
+      $net setDoNotTouch 1
+      incr kept_nets
       foreach load [$net getITerms] {
         set cell [$load getInst]
-        if {[string match u_clamp* [$cell getName]] && [$cell getGroup] eq "NULL"} {
+        if {$cell eq $bank} continue
+        if {![string match u_clamp* [$cell getName]]} {
+          utl::error FLW 906 "[$bank getName]/[[$iterm getMTerm] getName] reaches [$cell getName] besides its clamp"
+        }
+        if {[$cell getGroup] eq "NULL"} {
           $group addInst $cell
           incr members
         }
@@ -81,5 +91,5 @@ foreach bank $banks {
       }
     }
   }
-  utl::info FLW 902 "[$bank getName]: $members clamps and clock gates held under the bank"
+  utl::info FLW 902 "[$bank getName]: $members clamps and clock gates held under the bank, $kept_nets output nets kept"
 }

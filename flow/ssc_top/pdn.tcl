@@ -37,10 +37,13 @@ set m8_first 4.2
 set m9_first 15.2
 
 # top cells and tables on VDD
+# The rails reach M6 through straps on M3, not M5. A rail joined to M5 takes a stack of vias through
+# M4 in every row, and each strap pair then narrows every horizontal layer of the south band, which
+# the crossbar and L2 buses cross from end to end. On M3 only the crossings with M6 carry stacks.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.162 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.24 \
   -offset [offset_from $core_west $m7_first 10.24]
@@ -49,14 +52,17 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 \
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.4 -pitch 40 \
   -offset [offset_from $core_west $m9_first 40]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# the tables' supply pins run on M4, and M5 straps over them reach the M6 straps
 define_pdn_grid -name tables -macro -cells {fakeram_256x64} -voltage_domains CORE -halo 2
+add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
 
 # banks on VDD_SC
 # M5 and M6 land only in the channels, where the banks leave room. The grid builder wants them there

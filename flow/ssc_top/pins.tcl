@@ -108,18 +108,36 @@ set banks [lmap pair [lsort -dictionary -index 0 $banks] {lindex $pair 1}]
 # load-store and retire ports: north edge, centred on the channel between banks 1 and 2
 set m7 [$tech findLayer M7]
 set north [ports_matching $block {st0_* st1_* ret_* ld0_* ld1_*}]
-set centre [expr {([[[lindex $banks 1] getBBox] xMax] + [[[lindex $banks 2] getBBox] xMin]) / 2}]
-set slots [slots_around [free_slots $block $m7 north] $centre [llength $north]]
+set row_centre [expr {([[[lindex $banks 1] getBBox] xMax] + [[[lindex $banks 2] getBBox] xMin]) / 2}]
+set slots [slots_around [free_slots $block $m7 north] $row_centre [llength $north]]
 place_on_edge $block $m7 north $north $slots
 utl::info FLW 932 [format "%d pins on the north edge from x %.2f to %.2f um" [llength $north] \
   [expr {[lindex $slots 0] / double($dbu)}] [expr {[lindex $slots end] / double($dbu)}]]
 
-# L2 link and clk: middle of the south edge, clk in the centre
+# The strip between the banks' north edge and the die edge holds only the corridor's pins. Global
+# routing took it as a horizontal channel over the corridor, which detailed routing cannot use
+# there, so the layers under M7 are blocked along it.
+set row_north [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] yMax}]]
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box yMin] == $row_north} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+foreach layer_name {M2 M3 M4 M5 M6} {
+  if {$layer_name ni $blocked} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] [$die xMin] $row_north [$die xMax] [$die yMax]
+  }
+}
+
+# L2 link and clk: south edge, centred on the partition row like the corridor
+# The die's own centre lies 25 um further west, which sent the buses of banks 2 and 3 through
+# one crowded stretch of the south band on their way to the L2 arbiter.
 set fill_and_request [ports_matching $block {l2_fill_* l2_req_*}]
 set writeback [ports_matching $block {l2_wb_*}]
 set south [concat $fill_and_request clk $writeback]
-set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set slots [slots_around [free_slots $block $m7 south] $centre [llength $south]]
+set slots [slots_around [free_slots $block $m7 south] $row_centre [llength $south]]
 place_on_edge $block $m7 south $south $slots
 utl::info FLW 933 [format "%d pins on the south edge from x %.2f to %.2f um" [llength $south] \
   [expr {[lindex $slots 0] / double($dbu)}] [expr {[lindex $slots end] / double($dbu)}]]

@@ -1,7 +1,8 @@
 TOP_WORK := $(CURDIR)/build/ssc_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ssc_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/ssc_top/base
-TOP_PICTURE := flow/ssc_top/placed.png
+TOP_LOGS := $(TOP_WORK)/logs/asap7/ssc_top/base
+TOP_PICTURE := flow/ssc_top/routed.png
 TOP_BUMPS := flow/ssc_top/bumps.csv
 
 # bank views from the bank's own flow
@@ -12,22 +13,46 @@ TOP_BANK_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
 TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) $(TOP_BANK_LEF)
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/ssc_top/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
-  BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+# Synthesis times the banks by their slow view. The netlist follows the view's content through a
+# stamp, because a plain dependency would let make rebuild the bank's own layout from here.
+TOP_MACRO_LIBERTY += $(TOP_BANK_LIB_SLOW)
+TOP_BANK_STAMP := $(TOP_WORK)/bank_view.sha256
+$(TOP_NETLIST): $(TOP_BANK_STAMP)
 
-# The flow's own dependencies miss the netlist, the bank views and the hooks,
-# so a database older than any of them is removed before a run.
-TOP_STAGE_SCRIPTS := 1_synth:flow/ssc_top/config.mk 2_1_floorplan:flow/common/scan_swap.tcl \
+$(TOP_BANK_STAMP): FORCE
+	@test -f $(TOP_BANK_LIB_SLOW) || { echo "top: bank view $(TOP_BANK_LIB_SLOW) is missing; run the bank's flow first"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum < $(TOP_BANK_LIB_SLOW) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+FORCE:
+
+# The flow's own dependencies go by dates and miss the netlist, the bank views and the hooks.
+# Each stage's inputs are summed instead, and a stage whose sum differs from the one stored beside
+# its database is removed, so that the flow redoes it and every stage after it. The hooks are
+# passed with -o so that their dates alone redo nothing.
+TOP_STAGE_INPUTS := 1_synth:flow/ssc_top/config.mk 1_synth:$(TOP_BANK_LEF) 1_synth:$(TOP_BANK_LIB_SLOW) \
+  1_synth:$(TOP_BANK_LIB_FAST) 2_1_floorplan:flow/common/scan_swap.tcl \
   2_2_floorplan_macro:flow/ssc_top/macros.tcl 2_3_floorplan_tapcell:flow/ssc_top/tapcell.tcl \
   2_4_floorplan_pdn:flow/ssc_top/pdn.tcl 2_4_floorplan_pdn:flow/ssc_top/post_pdn.tcl \
   2_4_floorplan_pdn:flow/ssc_top/ground_join.tcl 2_4_floorplan_pdn:flow/ssc_top/pins.tcl \
   3_1_place_gp_skip_io:flow/ssc_top/scan_stitch.tcl 3_2_place_iop:flow/ssc_top/pins.tcl \
-  3_5_place_dp:flow/ssc_top/place_repair.tcl 3_5_place_dp:flow/common/write_placed.tcl
+  3_5_place_dp:flow/ssc_top/place_repair.tcl 3_5_place_dp:flow/common/write_placed.tcl \
+  4_1_cts:flow/ssc_top/clock_tree.tcl 4_1_cts:flow/ssc_top/clock_repair.tcl \
+  5_1_grt:flow/ssc_top/route_layers.tcl 5_1_grt:flow/ssc_top/route_repair.tcl
+TOP_STAGES := $(sort $(foreach pair,$(TOP_STAGE_INPUTS),$(firstword $(subst :, ,$(pair)))))
+TOP_HOOKS := $(sort $(foreach pair,$(filter-out 1_synth:%,$(TOP_STAGE_INPUTS)),$(CURDIR)/$(lastword $(subst :, ,$(pair)))))
 
-.PHONY: top-synth top-floorplan top-place top-picture top-bumps top-clean top-inputs
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/ssc_top/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
+  BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(TOP_HOOKS))
+
+.PHONY: top-synth top-inputs top-floorplan top-place top-cts top-grt top-route top-final top-picture \
+  top-bumps top-views top-clean
 
 top-synth: $(TOP_NETLIST)
 
@@ -38,30 +63,49 @@ top-inputs: $(TOP_NETLIST) constraints/ssc_top_func.sdc
 	@mkdir -p $(TOP_RESULTS)
 	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || { cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v; rm -f $(TOP_RESULTS)/1_synth.odb; }
 	@cmp -s constraints/ssc_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc || { cp constraints/ssc_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc; rm -f $(TOP_RESULTS)/1_synth.odb; }
-	@for view in $(TOP_BANK_VIEWS); do \
-	  if [ $$view -nt $(TOP_RESULTS)/1_synth.odb ]; then rm -f $(TOP_RESULTS)/1_synth.odb; fi; \
-	done
-	@for pair in $(TOP_STAGE_SCRIPTS); do \
-	  stage=$${pair%%:*}; script=$${pair#*:}; \
-	  if [ $$script -nt $(TOP_RESULTS)/$$stage.odb ]; then rm -f $(TOP_RESULTS)/$$stage.odb; fi; \
+	@for stage in $(TOP_STAGES); do \
+	  sum=$$(for pair in $(TOP_STAGE_INPUTS); do \
+	    if [ "$${pair%%:*}" = $$stage ]; then sha256sum "$${pair#*:}"; fi; done | cut -c1-64 | sha256sum | cut -c1-64); \
+	  if [ "$$sum" != "$$(cat $(TOP_RESULTS)/$$stage.sum 2>/dev/null)" ]; then \
+	    echo "top: inputs of $$stage changed, the stage is redone"; \
+	    rm -f $(TOP_RESULTS)/$$stage.odb; echo $$sum > $(TOP_RESULTS)/$$stage.sum; \
+	  fi; \
 	done
 
 # floorplan, macros, taps, grid and pins
 top-floorplan: top-inputs
 	$(TOP_FLOW) floorplan > $(TOP_WORK)/floorplan.log 2>&1 || { tail -30 $(TOP_WORK)/floorplan.log; exit 1; }
-	@grep -h "FLW-09" $(TOP_WORK)/logs/asap7/ssc_top/base/2_*.log
+	@grep -h "FLW-09" $(TOP_LOGS)/2_*.log
 
 # scan swap, first placement and stitch, placement, setup repair
 top-place: top-inputs
 	$(TOP_FLOW) place > $(TOP_WORK)/place.log 2>&1 || { tail -30 $(TOP_WORK)/place.log; exit 1; }
-	@grep -h "FLW-09\|^scan:" $(TOP_WORK)/logs/asap7/ssc_top/base/[23]_*.log
+	@grep -h "FLW-09\|^scan:" $(TOP_LOGS)/[23]_*.log
 	@head -3 $(TOP_REPORTS)/3_place_timing_unrepaired.rpt
 	@head -3 $(TOP_REPORTS)/3_place_timing.rpt
 
-# picture of the placed top, drawn by OpenROAD's viewer from the DEF
+# clock tree, then setup and hold repair against the propagated clocks
+top-cts: top-inputs
+	$(TOP_FLOW) cts > $(TOP_WORK)/cts.log 2>&1 || { tail -30 $(TOP_WORK)/cts.log; exit 1; }
+	@grep -h "^clock:" $(TOP_LOGS)/4_1_cts.log
+	@sed -n '1,/^worst slack/p' $(TOP_REPORTS)/4_cts_timing.rpt
+
+# global route, judged before detailed routing
+top-grt: top-inputs
+	$(TOP_FLOW) grt > $(TOP_WORK)/grt.log 2>&1 || { tail -30 $(TOP_WORK)/grt.log; exit 1; }
+	@grep -h -A14 "Final congestion report" $(TOP_LOGS)/5_1_grt.log | tail -14
+	@sed -n '1,/^worst slack/p' $(TOP_REPORTS)/5_grt_timing.rpt
+
+# detailed route, fill, final database and GDS
+top-route: top-inputs
+	$(TOP_FLOW) finish > $(TOP_WORK)/route.log 2>&1 || { tail -30 $(TOP_WORK)/route.log; exit 1; }
+	@grep -h "Number of violations\|Total wire length =" $(TOP_LOGS)/5_2_route.log | tail -2
+	@ls -l $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+
+# picture of the routed top, drawn by OpenROAD's viewer from the DEF
 top-picture:
-	@test -f $(TOP_RESULTS)/3_place.def || { echo "top: no placed design; run make top-place first"; exit 1; }
-	PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_OUT=$(CURDIR)/$(TOP_PICTURE) PICTURE_LEFS='$(TOP_LEFS)' \
+	@test -f $(TOP_RESULTS)/6_final.def || { echo "top: no routed design; run make top-route first"; exit 1; }
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_OUT=$(CURDIR)/$(TOP_PICTURE) PICTURE_LEFS='$(TOP_LEFS)' \
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/ssc_top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/picture.log; exit 1; }
 	@test -s $(TOP_PICTURE)
