@@ -477,7 +477,7 @@ Data outputs (``ldN_rdata``, ``ldN_rtag``, ``l2_req_addr``, ``l2_req_id``, ``l2_
 Sleep and wake
 --------------
 
-When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. ``pwr_sleep_req`` is registered once, so the store and load ports close (``ready`` low) one cycle after the edge that accepts the commit or rollback, or one cycle after the request rises if no region is open. A store accepted at that last edge opens a region that the retire unit must still end, so ``ret_ready`` stays available until the flush starts. Once the flush has started, a fall of ``pwr_sleep_req`` does not abort it: the block completes the sleep and then wakes. The block then completes every accepted load and store, writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on``, waits for ``pwr_sc_good``, releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
+When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. ``pwr_sleep_req`` is registered once. The store and load ports close (``ready`` low) one cycle after the first edge after which no region is open. That is the edge that accepts the commit or rollback, unless a store is accepted at the same edge. Such a store opens the next region, and the ports stay open until that region ends as well. If no region is open, they close one cycle after the request is registered. The flush starts only when no region is open and no word is speculative. Once the flush has started, a fall of ``pwr_sleep_req`` does not abort it: the block completes the sleep and then wakes. The block then completes every accepted load and store, writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on``, waits for ``pwr_sc_good``, releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
 
 Bank partition ports
 --------------------
