@@ -58,7 +58,12 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# SRAM clock pins onto the nearest leaf
+# SRAM clock pins onto a copy of the nearest leaf driver
+# Hung straight on a leaf, two SRAMs and 35 um of wire slowed that leaf's
+# edges to 97 ps at the typical corner. Each SRAM gets a buffer of its own
+# instead, beside its clock pin, fed by the same net as the nearest leaf
+# driver, so that it sees the registers' latency.
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name root_name
   set pin [[$block findInst $name] findITerm clk]
@@ -76,9 +81,22 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "clock: no leaf of $root_name for $name"
   }
-  $pin connect $best
-  puts [format "clock: %s on %s, driver %.1f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+  set sibling [[net_driver $best] getInst]
+  set feed [[$sibling findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$sibling getMaster] "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on %s, fed from %s beside %s" $name [$buffer getName] [$feed getName] [$sibling getName]]
+  incr index
 }
+global_connect
+detailed_placement
 
 # constraints again, now against the tree
 set ::clock_tree_built 1
