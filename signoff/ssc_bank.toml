@@ -26,3 +26,9 @@ to_ns = "peak_end_ns"
 synth = "build/synth/ssc_bank/ssc_bank.v"
 def = "build/ssc_bank/results/asap7/ssc_bank/base/6_final.def"
 gds = "build/ssc_bank/views/ssc_bank.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains from scan_in to scan_out, which the RTL ties low"
