@@ -413,6 +413,7 @@ module ssc_top
     .sc_on          (sc_on),
     .sleep_ack      (pwr_sleep_ack),
     .region_open    (region_open),
+    .store_accept   (|st_accept),
     .ret_accept     (rgn_accept),
     .ret_ready      (ret_ready),
     .drain_quiet    (drain_quiet),

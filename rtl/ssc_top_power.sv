@@ -12,6 +12,7 @@ module ssc_top_power
 
   // the rest of the top
   input  logic region_open,
+  input  logic store_accept,
   input  logic ret_accept,
   input  logic ret_ready,
   input  logic drain_quiet,
@@ -82,7 +83,7 @@ module ssc_top_power
         end
       end
       RUN: begin
-        if (sleep_accept || (sleep_req && !region_open)) begin
+        if (sleep_accept || (sleep_req && !region_open && !store_accept)) begin
           state_next = DRAIN;
         end
       end
@@ -152,8 +153,9 @@ module ssc_top_power
     end else begin
       state <= state_next;
       sleep_req <= pwr_sleep_req;
-      // a region end before sleep is registered first, so ret_commit never reaches the state
-      sleep_accept <= ret_accept & sleep_req & (state == RUN);
+      // a region end before sleep is registered first, so ret_commit never reaches the state;
+      // a store at the same edge opens the next region, which must end before the ports close
+      sleep_accept <= ret_accept & ~store_accept & sleep_req & (state == RUN);
       if (step_clear) begin
         step <= '0;
       end else if (step != '1) begin
@@ -170,8 +172,8 @@ module ssc_top_power
   end
 
   // A region end accepted while sleep is requested closes the ports at once,
-  // one cycle before the state leaves RUN.
-  assign open_next = (state_next == RUN) & ~(sleep_req & ret_accept);
+  // one cycle before the state leaves RUN, unless a store opens the next region.
+  assign open_next = (state_next == RUN) & ~(sleep_req & ret_accept & ~store_accept);
 
   // ret_ready falls before the flush starts, so that no commit or rollback meets it
   assign ret_allow_next = (state_next == RUN) | ((state_next == DRAIN) & ~drain_settled);
