@@ -58,7 +58,8 @@
       "+test=reset_hclk",
       "+test=sleep",
       "+test=directed",
-      "+test=writeback_hazard"
+      "+test=writeback_hazard",
+      "+test=model_findings"
     ]
   },
   "spec": "doc/interface.rst",
