@@ -62,3 +62,6 @@ bank-equivalence: $(BANK_RESULTS)/3_place.v
 # top clock tree
 # -max_skew is the layout tool's own bound; without it the tree builder spends skew on timing.
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+# top global route: the layout tool's own settings, sourced by the route hook
+TOP_TOOL_HOOK := $(CURDIR)/tools/top_route.tcl
