@@ -358,6 +358,8 @@ Scan (``scan_``)
 Ordering
 --------
 
+A load hit returns 6 cycles after the edge that accepts it: ``ldN_rvalid`` is high in the sixth cycle after acceptance, with ``ldN_rready`` high. A store to the same word in an earlier cycle, and any other request to a different bank, is no conflict and adds no delay. A miss, a full return path, a held writeback and a busy bank are conflicts, and the load then returns later.
+
 Requests accepted at one edge are ordered commit or rollback first, then ``st0``, ``st1``, ``ld0``, ``ld1``. Every bank performs its requests in that order. A load returns the data written by every store ordered before it, and by none ordered after it.
 
 .. list-table::
@@ -386,6 +388,8 @@ Regions
 -------
 
 A region opens with the first store accepted after reset or after the last commit or rollback, and ends at the edge that accepts a commit or rollback. ``ret_ready`` is high only when no store of the region is still without a verdict, the last commit or rollback has taken effect in every bank, and the block is out of reset and not asleep. A store's verdict is written (its data is in the bank), faulted or overflowed.
+
+The first faulting store of a region is the first in the order in which stores are checked: a store is checked when it leaves its port queue, and stores checked at one edge are taken ``st0`` first. Acceptance order is kept only among stores of one port, so two faulting stores of different ports may be reported in either order when one of them waited for its bank.
 
 A commit makes every store of the region visible as committed data. If any store of the region was dropped, the commit is carried out as a rollback, and ``ret_overflow`` or ``ret_smc_fault`` tells why. A rollback makes every word read its value from before the region. ``ret_overflow``, ``ret_smc_fault``, ``ret_fault_page`` and ``ret_fault_chunk`` are set in the cycle after the verdict and stay set until the edge after the commit or rollback is accepted. Without conflict ``ret_done`` is high in the fourth cycle after the edge that accepts the commit or rollback.
 
