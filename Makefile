@@ -24,11 +24,11 @@ BANK_RESULTS := $(BANK_WORK)/results/asap7/ssc_bank/base
 BANK_NETLIST := build/synth/ssc_bank/ssc_bank.v
 TOP_NETLIST := build/synth/ssc_top/ssc_top.v
 
-.PHONY: all synth bank-place bank-equivalence bank-views bank-handoff ci ci-bank-place ci-eqcheck ci-early ci-floorplan bank-picture clean-bank
+.PHONY: all synth bank-place bank-equivalence bank-views bank-handoff ci ci-function ci-bank-place ci-eqcheck ci-early ci-floorplan bank-picture clean-bank
 all: bank-place
 
 # continuous integration; included rules add their own targets to CI_TARGETS
-CI_TARGETS := ci-bank-place ci-eqcheck ci-floorplan ci-early
+CI_TARGETS := ci-function ci-bank-place ci-eqcheck ci-floorplan ci-early
 
 include tools/tools.mk
 -include model/rules.mk
@@ -112,7 +112,22 @@ ci-bank-place: bank-place
 	$(OPENROAD) scripts/check_placed.tcl > $(BANK_WORK)/check_placed.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|  )|passed, " $(BANK_WORK)/check_placed.log; test $$status -eq 0
 
-ci: $(CI_TARGETS)
+# every target runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	  echo "== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# bench, mutants and coverage of both levels
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+ci-function:
+	signoff run signoff/ssc_top.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/ci/function_top
+	signoff run signoff/ssc_bank.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/ci/function_bank
 
 # equivalence of the placed bank and its RTL
 ci-eqcheck: bank-equivalence
