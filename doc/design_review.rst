@@ -90,13 +90,13 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - M1
      - high
      - ``sleep_commit_store``: under a sleep request, a store accepted with the commit that ends the open region opens a region that needs a second store. The ports close after the commit edge, so that store is never accepted and the sleep hangs.
-     - The ports close only after an edge at which no region is left open. This needs a change of the interface specification, Sleep and wake.
-     - ``+test=directed`` (to be added), ``make model``
+     - The ports close only after an edge at which no region is left open (interface specification, Sleep and wake), and the power sequencer keeps them open when a store is accepted with the region end.
+     - ``+test=model_findings``, ``make model``
    * - M2
      - high
      - ``rollback_during_replay``: a load of a speculative word held for replay behind a miss in its bank reads after a rollback accepted during the miss, and returns the committed value although it was accepted before the rollback.
      - A commit or rollback waits in the bank until no older request is in B1 or waits for replay.
-     - ``+test=directed`` (to be added), ``make model``
+     - ``+test=model_findings``, ``make model``
    * - M3
      - low
      - ``rollback_behind_stall``: a load stalled in B1 by a full write buffer reads after a rollback that reached the bank in the stall cycle. The top cannot send a rollback this soon after the last store, so the case exists at the bank boundary only.

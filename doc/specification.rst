@@ -140,6 +140,8 @@ Misses
 
 A miss in B2 stalls the bank. The request in B2 and the one in B1 are replayed in order after the fill, ahead of any new request. The victim is an invalid way if there is one, else the least recently used way that is not speculative. The bank waits until the write buffer is empty before it reads a victim or writes a fill. A dirty victim is read, a word a cycle, from its select copies into the writeback buffer. A writeback stays in the bank until the L2 accepts it, and a miss to a line still held there waits for that acceptance.
 
+The fill buffer holds one line, not the two that the requirements name. A bank has one miss outstanding and stalls until its fill is installed, so a second fill line would never hold data. The writeback buffer holds two lines, so a dirty victim can wait for the L2 while the next fill arrives. This departure from the requirements is listed as an open item.
+
 A store miss to a set whose two lines are both speculative is dropped and reported as overflow, and the bank goes on. A load miss to such a set is sent to the L2 and answered from the fill buffer without allocating a line.
 
 Region controller
