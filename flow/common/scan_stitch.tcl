@@ -150,6 +150,10 @@ dict for {port indexes} $chains {
           odb::dbInst_destroy [$tie getInst]
         }
         odb::dbNet_destroy $old_net
+      } elseif {[$old_net getName] eq [$out_port getName]} {
+        # A tie that stays for other loads must give up the port's name, or
+        # the written netlist drives the port from the tie and the chain.
+        $old_net rename "scan_out_tie_$index"
       }
     }
     set out_net [odb::dbNet_create $block "scan_out_port_$index"]
