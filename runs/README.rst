@@ -2,11 +2,14 @@ Runs
 ====
 
 Every layout run that decided something is listed here, with a record of its
-own. Timing is at the slow corner (SS, 0.63 V, 100 C) with the functional
-constraints, 5% derates, clock uncertainty and ideal clocks, on the placed
-design with scan flops and clock gates. Area is the placed cell and macro
-area, taps included. Overflow and DRC belong to routing, which these runs
-did not reach.
+own. Runs 01 and 02 stopped at detailed placement, and their timing is at
+the slow corner (SS, 0.63 V, 100 C) with ideal clocks and estimated wires.
+From run 04 on, timing is sign-off's, on extracted parasitics with the
+propagated clock, and hold is the worst of every mode at the slow and fast
+corners. All runs use the functional constraints, 5% derates and the
+specification's clock uncertainty. Area is the placed cell and macro area,
+taps included, and the utilization is that area over the core. DRC counts
+the router's markers, and the deck's result follows in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +41,33 @@ did not reach.
      - not run
      - not run
      - 5,381 (51.6%)
+   * - `04 <04_clock_tree_and_route.rst>`_
+     - ssc_bank, SRAM clocks on register leaves
+     - GDS
+     - 0 (+97.3 worst slack)
+     - 0
+     - +13.0
+     - 0
+     - 0 (deck passed)
+     - 5,610 (54%)
+   * - `04 <04_clock_tree_and_route.rst>`_
+     - ssc_bank, SRAM clocks on own buffers
+     - GDS
+     - 0 (+98.9 worst slack)
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 5,524 (53%)
+   * - `05 <05_first_signoff.rst>`_
+     - ssc_bank, tag macro grid, stitch renames the tie
+     - whole sign-off run
+     - 0 (+92.2 worst slack)
+     - 0
+     - +13.5
+     - 0
+     - 0 (deck passed)
+     - 5,546 (53.2%)
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
