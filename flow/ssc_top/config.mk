@@ -25,8 +25,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # floorplan
-export DIE_AREA = 0 0 586 125
-export CORE_AREA = 0.540 0.540 585.414 124.740
+# The south band under the banks is 45 um deep, 5 um more than planned. At 40 um its horizontal
+# layers gave 1,698 tracks across the cut east of the corridor, where the buses of banks 2 and 3
+# need 1,571, and global routing closed or missed by a track or two with the placement's noise.
+export DIE_AREA = 0 0 586 129.86
+export CORE_AREA = 0.540 0.540 585.414 129.600
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 
 # macros
@@ -70,6 +73,9 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
 # global route
+# Detailed routing lengthens some long nets of the south band, which then broke the slew limit
+# after extraction, so repairs keep a fifth of each limit in hand.
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 

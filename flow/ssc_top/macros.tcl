@@ -30,12 +30,16 @@ foreach bank $banks {
 }
 
 # protection tables stacked on the west edge, mirrored so that their pins face east
+# Abutted, the pins at the corners of the two tables left the router no legal way in, so the
+# second one stands a halo above the first.
 set tables [instances_of $block fakeram_256x64]
 set table_x [expr {[$core xMin] / double($dbu)}]
 set table_y [expr {[$core yMin] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set table_gap [expr {ceil([lindex $::env(MACRO_PLACE_HALO) 1] / $row_height) * $row_height}]
 foreach table $tables {
   place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation MY
-  set table_y [expr {$table_y + [[$table getMaster] getHeight] / double($dbu)}]
+  set table_y [expr {$table_y + [[$table getMaster] getHeight] / double($dbu) + $table_gap}]
 }
 
 foreach inst [concat $banks $tables] {

@@ -40,11 +40,16 @@ set m9_first 15.2
 # The rails reach M6 through straps on M3, not M5. A rail joined to M5 takes a stack of vias through
 # M4 in every row, and each strap pair then narrows every horizontal layer of the south band, which
 # the crossbar and L2 buses cross from end to end. On M3 only the crossings with M6 carry stacks.
+# For the same buses the M6 pairs stand twice as far apart as in the banks, where they took an
+# eighth of the band's M6 tracks; the top's logic draws little current. The last pair ends a halo
+# below the banks, because a strap along their south edge walls in the bank pins above it.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.162 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+set m6_last [expr {$row_south - $::env(MACRO_ROWS_HALO_Y) - 2 * 0.288 - 0.096}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+  -offset [offset_from $core_south $m6_last 10.8]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.24 \
   -offset [offset_from $core_west $m7_first 10.24]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 \

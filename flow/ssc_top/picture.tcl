@@ -10,4 +10,4 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
-save_image -area $area -width 3000 $::env(PICTURE_OUT)
+save_image -area $area -width 1600 $::env(PICTURE_OUT)

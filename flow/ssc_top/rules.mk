@@ -4,11 +4,13 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/ssc_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/ssc_top/base
 TOP_PICTURE := flow/ssc_top/routed.png
 TOP_BUMPS := flow/ssc_top/bumps.csv
+TOP_BUMP_SOURCES := flow/ssc_top/bump_sources.toml
 
 # bank views from the bank's own flow
 TOP_BANK_LEF ?= $(CURDIR)/build/ssc_bank/views/ssc_bank.lef
 TOP_BANK_LIB_SLOW ?= $(CURDIR)/build/ssc_bank/views/ssc_bank_slow.lib
 TOP_BANK_LIB_FAST ?= $(CURDIR)/build/ssc_bank/views/ssc_bank_fast.lib
+TOP_BANK_GDS ?= $(CURDIR)/build/ssc_bank/views/ssc_bank.gds
 TOP_BANK_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
 TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef) $(TOP_BANK_LEF)
@@ -40,7 +42,7 @@ TOP_STAGE_INPUTS := 1_synth:flow/ssc_top/config.mk 1_synth:$(TOP_BANK_LEF) 1_syn
   3_1_place_gp_skip_io:flow/ssc_top/scan_stitch.tcl 3_2_place_iop:flow/ssc_top/pins.tcl \
   3_5_place_dp:flow/ssc_top/place_repair.tcl 3_5_place_dp:flow/common/write_placed.tcl \
   4_1_cts:flow/ssc_top/clock_tree.tcl 4_1_cts:flow/ssc_top/clock_repair.tcl \
-  5_1_grt:flow/ssc_top/route_layers.tcl 5_1_grt:flow/ssc_top/route_repair.tcl
+  5_1_grt:flow/ssc_top/route_layers.tcl 5_1_grt:flow/ssc_top/route_repair.tcl 5_1_grt:tools/top_route.tcl
 TOP_STAGES := $(sort $(foreach pair,$(TOP_STAGE_INPUTS),$(firstword $(subst :, ,$(pair)))))
 TOP_HOOKS := $(sort $(foreach pair,$(filter-out 1_synth:%,$(TOP_STAGE_INPUTS)),$(CURDIR)/$(lastword $(subst :, ,$(pair)))))
 
@@ -48,11 +50,12 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ssc_top/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
   BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
+  ADDITIONAL_GDS=$(TOP_BANK_GDS) TOP_TOOL_HOOK=$(TOP_TOOL_HOOK) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(TOP_HOOKS))
 
 .PHONY: top-synth top-inputs top-floorplan top-place top-cts top-grt top-route top-final top-picture \
-  top-bumps top-views top-clean
+  top-bumps top-ir top-clean
 
 top-synth: $(TOP_NETLIST)
 
@@ -115,9 +118,16 @@ top-bumps:
 	@test -f $(TOP_RESULTS)/2_floorplan.def || { echo "top: no floorplan; run make top-floorplan first"; exit 1; }
 	@mkdir -p $(TOP_WORK)/bumps
 	BUMP_LEFS='$(TOP_LEFS)' BUMP_DEF=$(TOP_RESULTS)/2_floorplan.def BUMP_VIEW=$(CURDIR)/$(TOP_BUMPS) \
-	BUMP_SOURCES=$(TOP_WORK)/bumps openroad -exit -no_init scripts/bumps.tcl > $(TOP_WORK)/bumps/bumps.log 2>&1 \
+	BUMP_SOURCES=$(TOP_WORK)/bumps BUMP_TOML=$(CURDIR)/$(TOP_BUMP_SOURCES) openroad -exit -no_init scripts/bumps.tcl > $(TOP_WORK)/bumps/bumps.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/bumps/bumps.log; exit 1; }
 	@grep "^bumps:" $(TOP_WORK)/bumps/bumps.log
+
+# drop by rail and by bank at the bumps, from a sign-off run with the IR check
+TOP_IR_DIR ?= build/signoff/ssc_top/ir
+TOP_IR_LIMIT := $(shell sed -n 's/^ir_drop_pct = //p' signoff/ssc_top.limits.toml)
+
+top-ir:
+	python3 scripts/bumps_ir.py $(TOP_IR_DIR) --limit $(TOP_IR_LIMIT)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
