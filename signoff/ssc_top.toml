@@ -1,4 +1,4 @@
-include = ["signoff/ssc_top.limits.toml", "constraints/ssc_top.budgets.toml"]
+include = ["signoff/ssc_top.limits.toml", "constraints/ssc_top.budgets.toml", "flow/ssc_top/bump_sources.toml"]
 design = "design.json"
 
 [[macro]]
@@ -11,6 +11,15 @@ model = ["models/fakeram7_64x28.v"]
 
 [[macro]]
 name = "ssc_bank"
+lef = "build/ssc_bank/views/ssc_bank.lef"
+lib = { slow = "build/ssc_bank/views/ssc_bank_slow.lib", typical = "build/ssc_bank/views/ssc_bank_typical.lib", fast = "build/ssc_bank/views/ssc_bank_fast.lib" }
+gds = "build/ssc_bank/views/ssc_bank.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+stage = "layout"
+reason = "the top's three chains are stitched by location after the first placement"
 
 [[mode]]
 name = "func"
