@@ -125,9 +125,14 @@ ci:
 
 # bench, mutants and coverage of both levels
 FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The two levels run side by side, each on half the machine.
 ci-function:
-	signoff run signoff/ssc_top.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/ci/function_top
-	signoff run signoff/ssc_bank.toml -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/ci/function_bank
+	@mkdir -p build/ci
+	signoff run signoff/ssc_top.toml -j 7 --only $(FUNCTION_CHECKS) --out build/ci/function_top > build/ci/function_top.log 2>&1 & top=$$!; \
+	signoff run signoff/ssc_bank.toml -j 7 --only $(FUNCTION_CHECKS) --out build/ci/function_bank > build/ci/function_bank.log 2>&1; bank=$$?; \
+	wait $$top; top=$$?; \
+	grep -E "^(PASS|FAIL|OPEN|N/A) |^ +(fail|open)|^SIGNOFF" build/ci/function_top.log build/ci/function_bank.log; \
+	test $$top -eq 0 -a $$bank -eq 0
 
 # equivalence of the placed bank and its RTL
 ci-eqcheck: bank-equivalence
