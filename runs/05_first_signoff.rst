@@ -62,7 +62,10 @@ the project then held two open-item lists (``tb/pending`` and
 ``signoff/pending``) and sign-off refused to start with both. In the copy
 the bench's row was moved into ``signoff/pending``, and nothing else was
 changed. The copy has no locked files beside it, so lock was not compared.
-Against the committed RTL, rtl and equivalence pass. The directed test still
+Record had no row in the copy and failed there, so the run was repeated
+with ``--record``, which gave the same verdict and wrote the figures that
+``runs/signoff.csv`` holds (sign-off writes that file). Against the
+committed RTL, rtl and equivalence pass. The directed test still
 fails on the committed RTL, so gatesim fails and coverage and mutants cannot
 run.
 
