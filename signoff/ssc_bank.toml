@@ -23,7 +23,7 @@ from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
 [files]
-synth = "build/synth/ssc_bank/ssc_bank.v"
+synth = "build/ssc_bank/results/asap7/ssc_bank/base/1_2_yosys.v"
 def = "build/ssc_bank/results/asap7/ssc_bank/base/6_final.def"
 gds = "build/ssc_bank/views/ssc_bank.gds"
 
