@@ -68,6 +68,15 @@ the router's markers, and the deck's result follows in brackets.
      - 0
      - 0 (deck passed)
      - 5,546 (53.2%)
+   * - `06 <06_top_routed.rst>`_
+     - ssc_top, 586 x 129.86 um, banks as routed views
+     - GDS, sign-off in parts
+     - 0 (+84.8 worst slack)
+     - 0
+     - +11.3
+     - 1 track
+     - 0 (deck not run)
+     - 48,688 (65%)
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
