@@ -231,16 +231,16 @@ The die is a strip between the load-store and retire units on the north side and
      - extent (um)
      - content
    * - die
-     - 586 x 125
-     - aspect 4.7 to 1
+     - 586 x 129.86
+     - aspect 4.5 to 1
    * - west region
      - x 0 to 50
      - both protection tables stacked on the west edge, AHB registers and crossings, fault detector, power sequencer
    * - partition row
-     - y 39.69 to 124.74, x 52 to 583.12
-     - four banks of 125.28 x 85.05 with 10 um channels
+     - y 44.55 to 129.6, x 52.03 to 583.15
+     - four banks of 125.28 x 85.05 with channels of 9.98 to 10.03 um
    * - south band
-     - y 0 to 39.69
+     - y 0 to 44.55
      - ports, crossbars and region controller near the row centre, a clamp and clock gate band under each bank, L2 arbiter
 
 Bank size
@@ -253,12 +253,12 @@ The four data macros lie along the bank's north edge in two facing pairs, R0 and
 Die width and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Four banks and three 10 um channels need 4 x 125.28 + 3 x 10 = 531.12 um. The row starts at x 52, after the 50 um west region and a 2 um gap, and ends at x 583.12, which leaves 2.88 um to the east edge of a 586 um die. The channels stay within the specification's 12 um. The height is the bank's 85.05 um, a 39.69 um south band and the core margin. The plan's die of 628 um rested on the estimated 136 um bank.
+Four banks and three 10 um channels need 4 x 125.28 + 3 x 10 = 531.12 um. The row starts at x 52, after the 50 um west region and a 2 um gap, and ends at x 583.12, which leaves 2.88 um to the east edge of a 586 um die. The channels stay within the specification's 12 um. The height is the bank's 85.05 um, a south band of about 44 um and the core margin. The band was first 39.69 um deep, but global routing of the top found about 1,570 nets crossing its narrowest cut against about 1,700 tracks, so it was made 5 um deeper and the die grew from 125 to 129.86 um (run 06). The plan's die of 628 um rested on the estimated 136 um bank.
 
 Pins and bumps
 ~~~~~~~~~~~~~~
 
-The 502 load-store and retire pins sit on M7 on the north edge, at two tracks of 0.064 um a pin, which is about 64 um. The corridor is centred on the channel between banks 1 and 2 (x 317.56), and a ``VDD_SC`` and ``VSS`` strap pair is kept about every 10 um through it. The pins run down over banks 1 and 2 to the south band, which thins the M7 feed of those two banks, so the top-level IR analysis reports them beside banks 0 and 3. Below M7 the strip between the banks' north edge and the die edge is blocked. The L2 link and ``clk`` leave on the south edge under the row centre. AHB, power handshake, scan, ``hclk`` and the resets are on the west edge above the tables.
+The 502 load-store and retire pins sit on M7 on the north edge, at two tracks of 0.064 um a pin, which is about 64 um of pin slots. With a ``VDD_SC`` and ``VSS`` strap pair kept about every 10 um through it, the corridor is 76.4 um wide (x 279.38 to 355.79), centred on the channel between banks 1 and 2. The pins run down over banks 1 and 2 to the south band, which thins the M7 feed of those two banks, so the top-level IR analysis reports them beside banks 0 and 3. Below M7 the strip between the banks' north edge and the die edge is blocked. The L2 link and ``clk`` leave on the south edge under the row centre. AHB, power handshake, scan, ``hclk`` and the resets are on the west edge above the tables.
 
 Bumps lie on a 40 um grid in rows at y 20, 60 and 100, in columns from x 20. Bumps over the partition row carry ``VDD_SC`` and ``VSS``, and the rest ``VDD`` and ``VSS``. The bump view is generated from the floorplan and gives the IR analysis its sources.
 
