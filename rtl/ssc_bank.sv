@@ -119,6 +119,9 @@ module ssc_bank
   logic [WAYS-1:0]         b2_source;
   logic [WAYS-1:0]         b2_target;
   logic [WAYS-1:0]         b2_line_valid;
+  logic                    b2_chained;
+  logic [WAYS-1:0]         b2_forward;
+  logic [WAYS-1:0][DATA_BITS-1:0] b2_forward_data;
 
   // B1 operand: a replayed miss goes ahead of the queue
   logic                    replay;
@@ -180,24 +183,57 @@ module ssc_bank
   assign load_hit = b2_active && hit && !b2_store;
   assign store_hit = b2_active && hit && b2_store;
 
-  // B1 copy choice, with the B2 store and a commit or rollback bypassed
+  // B1 copy choice, with a commit or rollback at this edge bypassed
   logic            command_go;
-  logic [WAYS-1:0] marked;
+  logic            committing;
+  logic            chained;
   logic [WAYS-1:0] select_now;
-  logic [WAYS-1:0] speculative_now;
   logic [WAYS-1:0] source;
   logic [WAYS-1:0] target;
 
   assign command_go = command_ready && !replay;
+  assign committing = command_go && !command_rollback;
+
+  // An access to the word of the store in B2 takes the merged word into its B2 register and reads no data
+  // macro, so the store's write can drain at once. A rollback at this edge discards that word. B2 is
+  // never active during a replay, so the queue head stands for the B1 operand.
+  assign chained = b2_active && b2_store && (head_tag == b2_tag) && (head_set == b2_set)
+                   && (head_word == b2_word) && !(command_go && command_rollback);
+
+  // The store in B2 has not marked its word yet, so a chained access counts it as speculative when it
+  // picks its target. Both ways do, because the hit way is not known before the tag compare.
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      select_now[way] = state_select[way] ^ (committing && state_speculative[way]);
+      source[way] = select_now[way] ^ (state_speculative[way] && !command_go);
+      target[way] = !(state_select[way] ^ (committing && (state_speculative[way] || chained)));
+    end
+  end
+
+  // B1 forwarding: a word found in the write buffer is taken from there and its macro is not read, so
+  // that the entry can drain at this edge
+  logic [3:0]                      buffered;
+  logic [WAYS-1:0]                 forward;
+  logic [WAYS-1:0][DATA_BITS-1:0]  forward_data;
+
+  // B2 data: way select, forwarded word, byte merge
+  logic [WAYS-1:0]                 forwarded;
+  logic [WAYS-1:0][DATA_BITS-1:0]  way_word;
+  logic [DATA_BITS-1:0]            hit_word;
+  logic [DATA_BITS-1:0]            merged;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      marked[way] = state_speculative[way]
-                    || (store_hit && tag_match[way] && (b2_set == op_set) && (b2_word == op_word));
-      select_now[way] = state_select[way] ^ (command_go && !command_rollback && marked[way]);
-      speculative_now[way] = marked[way] && !command_go;
-      source[way] = select_now[way] ^ speculative_now[way];
-      target[way] = !select_now[way];
+      forwarded[way] = b2_chained || b2_forward[way];
+      way_word[way] = forwarded[way] ? b2_forward_data[way] : data_read[way][b2_source[way]];
+    end
+  end
+
+  assign hit_word = way_word[hit_way];
+
+  always_comb begin
+    for (int byte_index = 0; byte_index < MASK_BITS; byte_index++) begin
+      merged[8 * byte_index +: 8] = b2_mask[byte_index] ? b2_data[8 * byte_index +: 8] : hit_word[8 * byte_index +: 8];
     end
   end
 
@@ -230,27 +266,11 @@ module ssc_bank
       b2_source <= source;
       b2_target <= target;
       b2_line_valid <= state_valid;
-    end
-  end
-
-  // B2 data: way select, write buffer forwarding, byte merge
-  logic [WAYS-1:0]                 forward_hit;
-  logic [WAYS-1:0][DATA_BITS-1:0]  forward_data;
-  logic [WAYS-1:0][DATA_BITS-1:0]  way_word;
-  logic [DATA_BITS-1:0]            hit_word;
-  logic [DATA_BITS-1:0]            merged;
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      way_word[way] = forward_hit[way] ? forward_data[way] : data_read[way][b2_source[way]];
-    end
-  end
-
-  assign hit_word = way_word[hit_way];
-
-  always_comb begin
-    for (int byte_index = 0; byte_index < MASK_BITS; byte_index++) begin
-      merged[8 * byte_index +: 8] = b2_mask[byte_index] ? b2_data[8 * byte_index +: 8] : hit_word[8 * byte_index +: 8];
+      b2_chained <= chained;
+      b2_forward <= forward;
+      for (int way = 0; way < WAYS; way++) begin
+        b2_forward_data[way] <= chained ? merged : forward_data[way];
+      end
     end
   end
 
@@ -299,13 +319,14 @@ module ssc_bank
   logic reads_data;
 
   // a store of all eight bytes needs no old data, which leaves both copies free for the write buffer
-  assign reads_data = !(op_store && (&op_mask));
+  assign reads_data = !(op_store && (&op_mask)) && !chained;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       for (int copy = 0; copy < 2; copy++) begin
-        read_expected[2 * way + copy] = has_request && reads_data && (source[way] == 1'(copy));
-        read_actual[2 * way + copy] = advance && reads_data && (source[way] == 1'(copy));
+        read_expected[2 * way + copy] = has_request && reads_data && (source[way] == 1'(copy))
+                                        && !buffered[2 * way + copy];
+        read_actual[2 * way + copy] = read_expected[2 * way + copy] && advance;
       end
     end
   end
@@ -321,10 +342,11 @@ module ssc_bank
     .insert_set    (b2_set),
     .insert_word   (b2_word),
     .insert_data   (merged),
-    .lookup_set    (b2_set),
-    .lookup_word   (b2_word),
-    .lookup_copy   (b2_source),
-    .forward_hit   (forward_hit),
+    .lookup_set    (op_set),
+    .lookup_word   (op_word),
+    .lookup_copy   (source),
+    .buffered      (buffered),
+    .forward       (forward),
     .forward_data  (forward_data),
     .pending_valid (pending_valid),
     .pending_set   (pending_set),

@@ -15,10 +15,12 @@ module ssc_bank_write_buffer
   input  logic [1:0]                        insert_word,
   input  logic [DATA_BITS-1:0]              insert_data,
 
+  // B1 lookup: macros whose word at the B1 address waits here, indexed {way, copy}, and each way's word
   input  logic [SET_BITS-1:0]               lookup_set,
   input  logic [1:0]                        lookup_word,
   input  logic [WAYS-1:0]                   lookup_copy,
-  output logic [WAYS-1:0]                   forward_hit,
+  output logic [3:0]                        buffered,
+  output logic [WAYS-1:0]                   forward,
   output logic [WAYS-1:0][DATA_BITS-1:0]    forward_data,
 
   // the word each macro would take if it is not read
@@ -42,18 +44,22 @@ module ssc_bank_write_buffer
 
   assign empty = !(|entry_valid);
 
-  // forwarding to B2
+  // forwarding to B1
+  logic [ENTRIES-1:0][3:0] entry_holds;
+
   always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      forward_hit[way] = 1'b0;
-      forward_data[way] = entry_data[0];
-      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-        if (entry_valid[entry] && (entry_way[entry] == 1'(way)) && (entry_copy[entry] == lookup_copy[way])
-            && (entry_set[entry] == lookup_set) && (entry_word[entry] == lookup_word)) begin
-          forward_hit[way] = 1'b1;
-          forward_data[way] = entry_data[entry];
-        end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int macro = 0; macro < 4; macro++) begin
+        entry_holds[entry][macro] = entry_valid[entry] && ({entry_way[entry], entry_copy[entry]} == 2'(macro))
+                                    && (entry_set[entry] == lookup_set) && (entry_word[entry] == lookup_word);
       end
+    end
+    for (int macro = 0; macro < 4; macro++) begin
+      buffered[macro] = entry_holds[0][macro] || entry_holds[1][macro];
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      forward[way] = buffered[{1'(way), lookup_copy[way]}];
+      forward_data[way] = entry_holds[1][{1'(way), lookup_copy[way]}] ? entry_data[1] : entry_data[0];
     end
   end
 
