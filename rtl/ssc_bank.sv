@@ -238,11 +238,14 @@ module ssc_bank
   end
 
   // stall and advance
-  logic full_expected;
+  logic no_room;
+  logic drain_wait;
   logic advance;
   logic drop;
 
-  assign advance = has_request && !busy && !b2_miss && !(op_store && full_expected);
+  // B1 reads nothing for a cycle when the B2 store may need an entry that the reads would keep full
+  assign drain_wait = b2_active && b2_store && no_room;
+  assign advance = has_request && !busy && !b2_miss && !drain_wait;
   assign take = advance && !replay;
   assign command_apply = command_go && !busy && !b2_miss;
 
@@ -339,6 +342,7 @@ module ssc_bank
     .insert_valid  (store_hit),
     .insert_way    (hit_way),
     .insert_copy   (b2_target[hit_way]),
+    .insert_copies (b2_target),
     .insert_set    (b2_set),
     .insert_word   (b2_word),
     .insert_data   (merged),
@@ -352,7 +356,7 @@ module ssc_bank
     .pending_set   (pending_set),
     .pending_word  (pending_word),
     .pending_data  (pending_data),
-    .full_expected (full_expected),
+    .no_room       (no_room),
     .empty         (write_buffer_empty)
   );
 

@@ -8,9 +8,11 @@ module ssc_bank_write_buffer
   input  logic [3:0]                        read_expected,
   input  logic [3:0]                        read_actual,
 
+  // the B2 store's word, with its copy in either way ahead of the tag compare
   input  logic                              insert_valid,
   input  logic                              insert_way,
   input  logic                              insert_copy,
+  input  logic [WAYS-1:0]                   insert_copies,
   input  logic [SET_BITS-1:0]               insert_set,
   input  logic [1:0]                        insert_word,
   input  logic [DATA_BITS-1:0]              insert_data,
@@ -29,7 +31,7 @@ module ssc_bank_write_buffer
   output logic [3:0][1:0]                   pending_word,
   output logic [3:0][DATA_BITS-1:0]         pending_data,
 
-  output logic                              full_expected,
+  output logic                              no_room,
   output logic                              empty
 );
 
@@ -108,7 +110,6 @@ module ssc_bank_write_buffer
   logic [CANDIDATES-1:0][1:0] candidate_macro;
   logic [CANDIDATES-1:0]      chosen;
   logic [CANDIDATES-1:0]      drain;
-  logic [CANDIDATES-1:0]      drain_if_expected;
 
   always_comb begin
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
@@ -136,23 +137,36 @@ module ssc_bank_write_buffer
         end
       end
       drain[candidate] = chosen[candidate] && !read_actual[candidate_macro[candidate]];
-      drain_if_expected[candidate] = chosen[candidate] && !read_expected[candidate_macro[candidate]];
     end
   end
 
   // an incoming word that did not drain takes a free entry
   logic [ENTRIES-1:0] allocate;
-  logic [CANDIDATES-1:0] remains_expected;
 
   always_comb begin
     allocate[0] = incoming && !drain[ENTRIES] && (!entry_valid[0] || drain[0]);
     allocate[1] = incoming && !drain[ENTRIES] && !allocate[0];
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      remains_expected[candidate] = candidate_valid[candidate] && !drain_if_expected[candidate];
+  end
+
+  // With both entries kept by the reads of B1, an incoming word finds no room unless it can drain at once.
+  // Its way is not known yet, so it drains only if neither way's macro is read or waited for.
+  logic stays_full;
+  logic incoming_free;
+
+  always_comb begin
+    stays_full = 1'b1;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      stays_full = stays_full && entry_valid[entry] && !(chosen[entry] && !read_expected[candidate_macro[entry]]);
     end
-    full_expected = (remains_expected[0] && remains_expected[1])
-                    || (remains_expected[0] && remains_expected[2])
-                    || (remains_expected[1] && remains_expected[2]);
+    incoming_free = 1'b1;
+    for (int way = 0; way < WAYS; way++) begin
+      incoming_free = incoming_free && !read_expected[{1'(way), insert_copies[way]}];
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        incoming_free = incoming_free
+                        && !(entry_valid[entry] && (candidate_macro[entry] == {1'(way), insert_copies[way]}));
+      end
+    end
+    no_room = stays_full && !incoming_free;
   end
 
   always_ff @(posedge clk) begin
