@@ -71,13 +71,14 @@ for {set x $first} {$x + $pad / 2 <= $die_width} {set x [expr {$x + $pitch}]} {
     }
     set name [format "bump_%d_%d" $column $line]
 
-    # source points on the straps of the net under the pad
+    # The pad lands on every strap of its net that lies wholly under it, over the pad's full
+    # height, so each such strap is fed at five points spread over that height.
     set points {}
     foreach strap [dict get $straps $net] {
       lassign $strap x1 y1 x2 y2
-      if {$x2 < $x - $pad / 2 || $x1 > $x + $pad / 2} continue
-      foreach offset [list [expr {-$pad / 3}] 0 [expr {$pad / 3}]] {
-        set point_y [expr {$y + $offset}]
+      if {$x1 < $x - $pad / 2 || $x2 > $x + $pad / 2} continue
+      foreach step {-2 -1 0 1 2} {
+        set point_y [expr {$y + $step * $pad / 5}]
         if {$point_y >= $y1 && $point_y <= $y2} {
           lappend points [list [expr {($x1 + $x2) / 2}] $point_y]
         }

@@ -79,6 +79,9 @@ export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 
+# detailed route
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/routed_repair.tcl
+
 # final report
 # The drop is judged by sign-off from the bumps, so the flow's own analysis, which would feed every
 # top strap, is left out.

@@ -42,7 +42,8 @@ TOP_STAGE_INPUTS := 1_synth:flow/ssc_top/config.mk 1_synth:$(TOP_BANK_LEF) 1_syn
   3_1_place_gp_skip_io:flow/ssc_top/scan_stitch.tcl 3_2_place_iop:flow/ssc_top/pins.tcl \
   3_5_place_dp:flow/ssc_top/place_repair.tcl 3_5_place_dp:flow/common/write_placed.tcl \
   4_1_cts:flow/ssc_top/clock_tree.tcl 4_1_cts:flow/ssc_top/clock_repair.tcl \
-  5_1_grt:flow/ssc_top/route_layers.tcl 5_1_grt:flow/ssc_top/route_repair.tcl 5_1_grt:tools/top_route.tcl
+  5_1_grt:flow/ssc_top/route_layers.tcl 5_1_grt:flow/ssc_top/route_repair.tcl 5_1_grt:tools/top_route.tcl \
+  5_2_route:flow/ssc_top/routed_repair.tcl 5_2_route:tools/top_routed.tcl
 TOP_STAGES := $(sort $(foreach pair,$(TOP_STAGE_INPUTS),$(firstword $(subst :, ,$(pair)))))
 TOP_HOOKS := $(sort $(foreach pair,$(filter-out 1_synth:%,$(TOP_STAGE_INPUTS)),$(CURDIR)/$(lastword $(subst :, ,$(pair)))))
 
@@ -50,7 +51,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ssc_top/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
   BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
-  ADDITIONAL_GDS=$(TOP_BANK_GDS) TOP_TOOL_HOOK=$(TOP_TOOL_HOOK) \
+  ADDITIONAL_GDS=$(TOP_BANK_GDS) TOP_TOOL_HOOK=$(TOP_TOOL_HOOK) TOP_ROUTED_HOOK=$(TOP_ROUTED_HOOK) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(TOP_HOOKS))
 
