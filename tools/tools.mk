@@ -65,3 +65,6 @@ TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
 
 # top global route: the layout tool's own settings, sourced by the route hook
 TOP_TOOL_HOOK := $(CURDIR)/tools/top_route.tcl
+
+# top repair on routed wires: the layout tool's own command, sourced by the detailed route hook
+TOP_ROUTED_HOOK := $(CURDIR)/tools/top_routed.tcl
