@@ -1,6 +1,11 @@
 include = ["signoff/ssc_top.limits.toml", "constraints/ssc_top.budgets.toml", "flow/ssc_top/bump_sources.toml"]
 design = "design.json"
 
+# The bank's hand-off has no typical view yet. Until it has, a run names the one written from the
+# bank's final database: -D bank_typical=build/ssc_top/bank_views/ssc_bank_typical.lib
+[vars]
+bank_typical = "build/ssc_bank/views/ssc_bank_typical.lib"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
@@ -12,7 +17,7 @@ model = ["models/fakeram7_64x28.v"]
 [[macro]]
 name = "ssc_bank"
 lef = "build/ssc_bank/views/ssc_bank.lef"
-lib = { slow = "build/ssc_bank/views/ssc_bank_slow.lib", typical = "build/ssc_bank/views/ssc_bank_typical.lib", fast = "build/ssc_bank/views/ssc_bank_fast.lib" }
+lib = { slow = "build/ssc_bank/views/ssc_bank_slow.lib", typical = "$bank_typical", fast = "build/ssc_bank/views/ssc_bank_fast.lib" }
 gds = "build/ssc_bank/views/ssc_bank.gds"
 
 [[inserted]]
