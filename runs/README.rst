@@ -77,6 +77,15 @@ the router's markers, and the deck's result follows in brackets.
      - 1 track
      - 0 (deck not run)
      - 48,688 (65%)
+   * - `07 <07_bank_bypass_signoff.rst>`_
+     - ssc_bank, store-to-load bypass RTL
+     - whole sign-off run
+     - 0 (+120.0 worst slack)
+     - 0
+     - +11.5
+     - 0
+     - 0 (deck passed)
+     - 5,664 (54.3%)
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.

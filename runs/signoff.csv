@@ -4,15 +4,15 @@ ssc_bank,bench_load_hit_max_cycles,6
 ssc_bank,bench_peak_end_ns,2632.5
 ssc_bank,bench_peak_start_ns,2232.5
 ssc_bank,bench_region_max_cycles,4
-ssc_bank,cell_area_um2,2512.98
+ssc_bank,cell_area_um2,2631.59
 ssc_bank,core_area_um2,10429.1
 ssc_bank,die_area_um2,10655.1
 ssc_bank,excepted_endpoints,0
 ssc_bank,exceptions,1
-ssc_bank,hold_slack_ns,0.013483
+ssc_bank,hold_slack_ns,0.011455
 ssc_bank,period_ns,1.25
-ssc_bank,power_mw,26.7787
-ssc_bank,setup_slack_ns,0.092208
-ssc_bank,synth_cells,13983
-ssc_bank,timed_endpoints,17441
-ssc_bank,wire_length_um,142675
+ssc_bank,power_mw,26.9973
+ssc_bank,setup_slack_ns,0.120048
+ssc_bank,synth_cells,14979
+ssc_bank,timed_endpoints,18096
+ssc_bank,wire_length_um,145807
