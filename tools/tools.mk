@@ -25,6 +25,16 @@ build/synth/ssc_top/ssc_top.v: $(TOP_RTL) constraints/ssc_top_func.sdc tools/syn
 	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
 
+# The early sign-off in CI times the top alone, with the banks as black boxes,
+# since CI builds no bank views.
+build/synth/ssc_top_early/ssc_top.v: $(TOP_RTL) constraints/ssc_top_func.sdc tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	SYNTH_TOP=ssc_top SYNTH_OUT=$(@D) SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_LIBERTY='$(KIT_SS_LIBERTY) $(KIT_LIB)/fakeram_256x64.lib' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_RESETS= SYNTH_BLACKBOXES=ssc_bank SYNTH_SOURCES='$(TOP_RTL)' SYNTH_SDC=constraints/ssc_top_func.sdc \
+	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
+
 # equivalence of the placed bank and its RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs in in/. Scan outputs are
