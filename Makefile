@@ -124,7 +124,7 @@ ci:
 	test $$failed -eq 0
 
 # bench, mutants and coverage of both levels
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 # The two levels run side by side, each on half the machine.
 ci-function:
 	@mkdir -p build/ci
@@ -138,9 +138,10 @@ ci-function:
 ci-eqcheck: bank-equivalence
 
 # early sign-off of both levels' constraints
-ci-early: bank-place $(TOP_NETLIST)
+CI_TOP_NETLIST := build/synth/ssc_top_early/ssc_top.v
+ci-early: bank-place $(CI_TOP_NETLIST)
 	signoff run signoff/ssc_bank.toml -j $(NUM_CORES) --early $(BANK_RESULTS)/3_place.def --out build/ssc_bank/early
-	signoff run signoff/ssc_top.toml -j $(NUM_CORES) --early $(TOP_NETLIST) --out build/synth/ssc_top/early
+	signoff run signoff/ssc_top.toml -j $(NUM_CORES) --early $(CI_TOP_NETLIST) --out build/synth/ssc_top_early/early
 
 # floorplan and scan targets of the bank
 ci-floorplan: bank-place
