@@ -403,7 +403,7 @@ Each of the 256 table entries holds one bit for each 64-byte chunk of a 4 KB pag
 L2 link rules
 -------------
 
-The L2 returns one fill for each request, with the request's id, in any order across ids. The block has at most one request outstanding for each id. A writeback carries only committed data. The L2 must order an accepted writeback before any later request for the same line. ``rst_n`` must also reset the L2's end of the link, because the block drops every ``valid`` of the link while ``rst_n`` is low and forgets its outstanding requests.
+The L2 returns one fill for each request, with the request's id, in any order across ids. The block has at most one request outstanding for each id. A writeback carries only committed data, and only a line that a commit has made dirty since its fill is written back. The L2 must order an accepted writeback before any later request for the same line. ``rst_n`` must also reset the L2's end of the link, because the block drops every ``valid`` of the link while ``rst_n`` is low and forgets its outstanding requests.
 
 AHB registers
 -------------
