@@ -1,7 +1,7 @@
 SIM ?= tools/sim
 export SIM
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/crosslevel
 CHECKS_CASES := tests/cases/checks
 
 # designs under check, synthesized until the final netlists exist
@@ -34,10 +34,15 @@ CHECKS_TOP_RTL := rtl/ssc_pkg.sv $(filter-out rtl/ssc_pkg.sv,$(sort $(wildcard r
 
 .PHONY: checks checks-bad check-clamps check-clamps-bad check-power-cycle check-power-cycle-bad \
   check-reset-x check-reset-x-bad check-vt check-vt-bad check-scan check-scan-bank check-scan-top \
-  check-scan-small check-scan-bad
+  check-scan-small check-scan-bad checks-layout checks-layout-bad check-flat-timing check-flat-timing-bad \
+  check-clock-levels check-clock-levels-bad check-supply-lvs check-supply-lvs-bad check-channels check-channels-bad
 
 checks: check-clamps check-power-cycle check-reset-x check-vt check-scan
 checks-bad: check-clamps-bad check-power-cycle-bad check-reset-x-bad check-vt-bad check-scan-bad
+
+# checks across the levels, on the routed layouts and their sign-off runs
+checks-layout: check-flat-timing check-clock-levels check-supply-lvs check-channels
+checks-layout-bad: check-flat-timing-bad check-clock-levels-bad check-supply-lvs-bad check-channels-bad
 
 # The kit ships cell models for RVT only, so the LVT and SLVT models are
 # renamed copies, made at run time and never kept in the project.
@@ -141,3 +146,126 @@ check-scan-bad: $(CHECKS_BANK_PLACED) $(CHECKS_CELLS)
 	python3 $(CHECKS_CASES)/mutate_netlist.py $(CHECKS_CASES)/scan_small.v $(CHECKS_DIR)/scan_bad/small.v --open-scan-input 3
 	checks/scan_check.sh $(CHECKS_DIR)/scan_bad/small scan_small "clk hclk" $(CHECKS_DIR)/scan_bad/small.v > $(CHECKS_DIR)/scan_bad/small.log 2>&1 || true
 	@checks/expect_failure.sh check-scan $(CHECKS_DIR)/scan_bad/small.log
+
+# layouts under check
+# Netlists and parasitics are those of the last sign-off run of each level,
+# whole or with --only slack.
+CROSS_BANK_SIGNOFF ?= build/signoff/ssc_bank
+CROSS_TOP_SIGNOFF ?= build/signoff/ssc_top
+CROSS_TOP_RESULTS ?= build/ssc_top/results/asap7/ssc_top/base
+CROSS_BANK_DEF ?= $(BANK_RESULTS)/6_final.def
+CROSS_TOP_DEF ?= $(CROSS_TOP_RESULTS)/6_final.def
+CROSS_TOP_GDS ?= $(CROSS_TOP_RESULTS)/6_final.gds
+CROSS_BANK_VIEW_SS ?= build/ssc_bank/views/ssc_bank_slow.lib
+CROSS_BANK_VIEW_FF ?= build/ssc_bank/views/ssc_bank_fast.lib
+CROSS_BANKS := u_bank0 u_bank1 u_bank2 u_bank3
+
+# The layout tool times the flat design in seconds, where OpenROAD's sta
+# takes minutes, and runs the same script.
+CROSS_TIMER ?= $(PNR_EXE)
+CROSS_THREADS := 3
+
+# The kit's clock gates carry a condition on their clock arc that the timer
+# reads as never true once ENA or SE is held at 1, which leaves the banks
+# unclocked in shift. Run-time copies of the sequential views drop it.
+CROSS_LIBERTY_DIR := $(CHECKS_DIR)/liberty
+cross_liberty = $(patsubst $(KIT_LIB)/asap7sc7p5t_SEQ_%,$(CROSS_LIBERTY_DIR)/asap7sc7p5t_SEQ_%,$(1)) $(BANK_MACRO_LIBERTY)
+CROSS_LIBERTY_SS := $(call cross_liberty,$(KIT_SS_LIBERTY))
+CROSS_LIBERTY_FF := $(call cross_liberty,$(KIT_FF_LIBERTY))
+
+$(CROSS_LIBERTY_DIR)/asap7sc7p5t_SEQ_%: $(KIT_LIB)/asap7sc7p5t_SEQ_%
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+
+# flat timing, one mode and corner a session: flat_session SESSION FOLDER BANK_SPEF
+flat_session = rm -f $(2)/$(1).tsv $(2)/$(1).rpt; \
+  FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
+  FLAT_LIBERTY='$(CROSS_LIBERTY_$(word 2,$(subst _, ,$(1))))' \
+  FLAT_TOP=ssc_top FLAT_TOP_NETLIST=$(CROSS_TOP_SIGNOFF)/layout/final.v \
+  FLAT_TOP_SPEF=$(CROSS_TOP_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$(1))).spef \
+  FLAT_BANK_MODULE=ssc_bank FLAT_BANKS='$(CROSS_BANKS)' FLAT_BANK_NETLIST=$(CROSS_BANK_SIGNOFF)/layout/final.v \
+  FLAT_BANK_SPEF=$(3) FLAT_SDC=constraints/ssc_top_$(word 1,$(subst _, ,$(1))).sdc \
+  FLAT_UNREGISTERED='clk rst_n scan_en scan_in* scan_out*' FLAT_PATHS=3 \
+  FLAT_TABLE=$(2)/$(1).tsv FLAT_REPORT=$(2)/$(1).rpt \
+  $(CROSS_TIMER) -no_splash -threads $(CROSS_THREADS) -exit checks/flat_timing.tcl > $(2)/$(1).log 2>&1 \
+  || { echo "flat session $(1) stopped:"; grep -i "error" $(2)/$(1).log | tail -3; }
+bank_spef = $(CROSS_BANK_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$(1))).spef
+
+CROSS_SESSIONS := func_SS func_FF shift_SS shift_FF
+CROSS_CLOCK_SESSIONS := func_SS func_FF
+
+check-flat-timing: $(CROSS_LIBERTY_SS) $(CROSS_LIBERTY_FF)
+	@mkdir -p $(CHECKS_DIR)/flat
+	@$(foreach session,$(CROSS_SESSIONS),$(call flat_session,$(session),$(CHECKS_DIR)/flat,$(call bank_spef,$(session)));)
+	@python3 checks/flat_timing.py $(foreach session,$(CROSS_SESSIONS),$(CHECKS_DIR)/flat/$(session).tsv) \
+	  --abstract $(CROSS_TOP_SIGNOFF) --banks $(CROSS_BANKS) > $(CHECKS_DIR)/flat/check.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/flat/check.log; exit $$status
+
+# The bad input loads one bank input net with 0.2 pF more, which the top's
+# abstract cannot see.
+check-flat-timing-bad: $(CROSS_LIBERTY_SS)
+	@mkdir -p $(CHECKS_DIR)/flat_bad
+	python3 $(CHECKS_CASES)/spef_load.py $(call bank_spef,func_SS) $(CHECKS_DIR)/flat_bad/ssc_bank.spef --net req_valid --add 0.2
+	@$(call flat_session,func_SS,$(CHECKS_DIR)/flat_bad,$(CHECKS_DIR)/flat_bad/ssc_bank.spef)
+	@python3 checks/flat_timing.py $(CHECKS_DIR)/flat_bad/func_SS.tsv --abstract $(CROSS_TOP_SIGNOFF) \
+	  --banks $(CROSS_BANKS) > $(CHECKS_DIR)/flat_bad/check.log 2>&1 || true
+	@checks/expect_failure.sh check-flat-timing $(CHECKS_DIR)/flat_bad/check.log
+
+# clock skew and insertion across the levels, against the specification
+CLOCK_CHECK = python3 checks/clock_levels.py --views SS=$(CROSS_BANK_VIEW_SS) FF=$(CROSS_BANK_VIEW_FF)
+
+check-clock-levels: $(CROSS_LIBERTY_SS) $(CROSS_LIBERTY_FF)
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@$(foreach session,$(CROSS_CLOCK_SESSIONS),$(call flat_session,$(session),$(CHECKS_DIR)/clocks,$(call bank_spef,$(session)));)
+	@$(CLOCK_CHECK) --specification doc/specification.rst \
+	  $(foreach session,$(CROSS_CLOCK_SESSIONS),$(CHECKS_DIR)/clocks/$(session).tsv) > $(CHECKS_DIR)/clocks/check.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/clocks/check.log; exit $$status
+
+# The bad input is a copy of the specification whose targets are all 1 ps.
+check-clock-levels-bad: $(CROSS_LIBERTY_SS)
+	@mkdir -p $(CHECKS_DIR)/clocks_bad
+	sed '/^Clock trees$$/,$$ s/[0-9][0-9.]* ps/1 ps/g' doc/specification.rst > $(CHECKS_DIR)/clocks_bad/specification.rst
+	@$(call flat_session,func_SS,$(CHECKS_DIR)/clocks_bad,$(call bank_spef,func_SS))
+	@$(CLOCK_CHECK) --specification $(CHECKS_DIR)/clocks_bad/specification.rst $(CHECKS_DIR)/clocks_bad/func_SS.tsv \
+	  > $(CHECKS_DIR)/clocks_bad/check.log 2>&1 || true
+	@checks/expect_failure.sh check-clock-levels $(CHECKS_DIR)/clocks_bad/check.log
+
+# VDD_SC apart from VDD in the top's merged GDS
+CROSS_TECHNOLOGY := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SUPPLY_CHECK = $(KLAYOUT_PYTHON) checks/supply_lvs.py --technology $(CROSS_TECHNOLOGY) --top ssc_top --block ssc_bank \
+  --instances $(CROSS_BANKS) --switched VDD_SC --always-on VDD --ground VSS --threads $(CROSS_THREADS)
+
+check-supply-lvs:
+	@mkdir -p $(CHECKS_DIR)/supply
+	@$(SUPPLY_CHECK) $(CROSS_TOP_GDS) > $(CHECKS_DIR)/supply/check.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/supply/check.log; exit $$status
+
+# The bad input is a copy of the GDS with one M9 strap from a VDD pin to the
+# VDD_SC pin next to it, which is legal metal and passes DRC.
+check-supply-lvs-bad:
+	@mkdir -p $(CHECKS_DIR)/supply_bad
+	$(KLAYOUT_PYTHON) $(CHECKS_CASES)/supply_strap.py $(CROSS_TOP_GDS) $(CHECKS_DIR)/supply_bad/ssc_top.gds \
+	  --technology $(CROSS_TECHNOLOGY) --top ssc_top --layer M9 --nets VDD VDD_SC
+	@$(SUPPLY_CHECK) $(CHECKS_DIR)/supply_bad/ssc_top.gds > $(CHECKS_DIR)/supply_bad/check.log 2>&1 || true
+	@grep -q "^fault: VDD_SC of .* is one net with VDD$$" $(CHECKS_DIR)/supply_bad/check.log \
+	  || { echo "check-supply-lvs-bad: FAIL, the strap was not reported as joining VDD_SC to VDD"; exit 1; }
+	@checks/expect_failure.sh check-supply-lvs $(CHECKS_DIR)/supply_bad/check.log
+
+# channels, partition row and partition utilization
+# The row must end within 1 um of the die's north edge, which leaves room for
+# the core margin alone. The bank outline is frozen, so its final utilization
+# may move only by the same 3 points that the placed bank is held to.
+CHANNEL_CHECK = python3 checks/channels.py --bank-def $(CROSS_BANK_DEF) --lefs $(BANK_LEFS) $(TOP_BANK_LEF) \
+  --block ssc_bank --instances $(CROSS_BANKS) --channel 12 --north-margin 1 --utilization 53 --tolerance 3
+
+check-channels:
+	@mkdir -p $(CHECKS_DIR)/channels
+	@$(CHANNEL_CHECK) --top-def $(CROSS_TOP_DEF) > $(CHECKS_DIR)/channels/check.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/channels/check.log; exit $$status
+
+check-channels-bad:
+	@mkdir -p $(CHECKS_DIR)/channels_bad
+	python3 $(CHECKS_CASES)/shift_component.py $(CROSS_TOP_DEF) $(CHECKS_DIR)/channels_bad/ssc_top.def --component u_bank3 --east 2.5
+	@$(CHANNEL_CHECK) --top-def $(CHECKS_DIR)/channels_bad/ssc_top.def > $(CHECKS_DIR)/channels_bad/check.log 2>&1 || true
+	@checks/expect_failure.sh check-channels $(CHECKS_DIR)/channels_bad/check.log
