@@ -460,3 +460,56 @@ These were decided while writing the models:
 * A fill answers a load to a fully speculative set from the fill buffer and writes nothing, so no line is evicted for it.
 * Write-buffer entries of one word coalesce, and an entry of a rolled-back store that drains later writes only a copy that holds nothing of use.
 * The bank takes commit and rollback in order with its requests, not at a fixed latency, so ``ret_done`` can come later than 4 cycles when a miss is in progress. The bound of 4 cycles applies without conflict.
+
+Verification
+------------
+
+The self-checking testbench drives ``ssc_top`` from the interface specification and compares every load, writeback and report with a SystemVerilog reference model of committed memory, the open region, the protection table and an L2 behind the link. The same bench serves the bank level through the instance ``dut.u_bank0``. Its runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``+test=workload``
+     - both store ports writing first stores of a region to all four banks and both load ports busy, after several commits; prints the throughput, load-hit and region figures and the power window
+   * - ``+test=random`` (seeds 1 and 2)
+     - mixed traffic on every port with commits and rollbacks, heavy same-bank and same-word traffic, random ``rready`` and L2 back-pressure
+   * - ``+test=miss``
+     - misses, dirty victims, held writebacks, re-misses behind a held writeback, overflow, a load to a fully speculative set
+   * - ``+test=protect``
+     - AHB registers and table, faults, ``stN_page_valid``, error responses
+   * - ``+test=reset_clk``, ``+test=reset_hclk``
+     - each reset alone in mid-traffic, then an access at the first cycle the interface allows
+   * - ``+test=sleep``
+     - sleep and wake with dirty lines, a sleep request in an open region
+   * - ``+test=directed``
+     - review rows R1 to R3 and S4, two stores to one word at one edge
+   * - ``+test=writeback_hazard``
+     - a committed word in the write buffer when its line is evicted or flushed
+   * - ``+test=model_findings``
+     - the protocol models' ``sleep_commit_store`` and ``rollback_during_replay``
+
+Mutants and coverage are those of the sign-off command, at both levels. The project's own checks cover what the sign-off command does not judge. Each was seen to fail on a bad input kept in ``tests/cases/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+   * - ``make check-clamps``
+     - every bit driven by an output of ``u_bank0`` to ``u_bank3`` reaches only clamp gates whose control traces to the sequencer's ``iso_n`` copies and ``scan_mode``, and each pair is the one the UPF names
+   * - ``make check-power-cycle``
+     - the top's netlist with the banks as RTL goes through sleep and wake with every bank output forced unknown while ``VDD_SC`` is off; no control output, and no data output while its valid is high, is unknown after reset, and stores and loads work after wake
+   * - ``make check-reset-x``
+     - RTL and netlist of both levels with data inputs unknown wherever the protocol allows; every control output is known once reset has acted, for power-on reset and each reset alone
+   * - ``make check-vt``
+     - at most 28% of the kit cells of each level are SLVT
+   * - ``make check-scan``
+     - every chain traced from ``scan_in[k]`` to ``scan_out[k]`` through the banks and the clamps held open, then a maximal-length pattern shifted at 100 MHz appears after exactly the counted flops
+   * - ``make check-flat-timing``, ``make check-clock-levels``
+     - both levels' final netlists and parasitics timed flat in every mode at SS and FF, and clock skew and insertion delay over the registers of both levels
+   * - ``make check-supply-lvs``
+     - in the top's merged GDS, the ``VDD_SC`` of every bank shares no shape with ``VDD`` or ``VSS``
+   * - ``make check-channels``
+     - channels between banks at most 12 um and the bank's final utilization
