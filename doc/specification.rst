@@ -219,6 +219,11 @@ Sleep runs these steps in order:
 
 Wake runs them backwards after ``pwr_sc_good`` rises, with the bank clocks released while their reset is held, and the cache empty.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d1a6cbf, with ``SETS`` = 64, a bank outline of 125.28 x 85.05 um and a die of 586 x 129.86 um. After the freeze an RTL change needs a reason from a sign-off report, a review row or a failing test, named in its commit message.
+
 Floorplan
 ---------
 
