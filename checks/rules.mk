@@ -156,6 +156,7 @@ CROSS_TOP_RESULTS ?= build/ssc_top/results/asap7/ssc_top/base
 CROSS_BANK_DEF ?= $(BANK_RESULTS)/6_final.def
 CROSS_TOP_DEF ?= $(CROSS_TOP_RESULTS)/6_final.def
 CROSS_TOP_GDS ?= $(CROSS_TOP_RESULTS)/6_final.gds
+CROSS_BANK_GDS ?= build/ssc_bank/views/ssc_bank.gds
 CROSS_BANK_VIEW_SS ?= build/ssc_bank/views/ssc_bank_slow.lib
 CROSS_BANK_VIEW_FF ?= build/ssc_bank/views/ssc_bank_fast.lib
 CROSS_BANKS := u_bank0 u_bank1 u_bank2 u_bank3
@@ -231,10 +232,13 @@ check-clock-levels-bad: $(CROSS_LIBERTY_SS)
 	@checks/expect_failure.sh check-clock-levels $(CHECKS_DIR)/clocks_bad/check.log
 
 # VDD_SC apart from VDD in the top's merged GDS
+# Each cell under the bank is also held to the bank's own GDS, because a cell
+# of the same name in the top replaces it in the merge.
 CROSS_TECHNOLOGY := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SUPPLY_CHECK = $(KLAYOUT_PYTHON) checks/supply_lvs.py --technology $(CROSS_TECHNOLOGY) --top ssc_top --block ssc_bank \
-  --instances $(CROSS_BANKS) --switched VDD_SC --always-on VDD --ground VSS --threads $(CROSS_THREADS)
+  --instances $(CROSS_BANKS) --switched VDD_SC --always-on VDD --ground VSS --threads $(CROSS_THREADS) \
+  --block-gds $(CROSS_BANK_GDS)
 
 check-supply-lvs:
 	@mkdir -p $(CHECKS_DIR)/supply

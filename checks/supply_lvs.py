@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 import time
 
@@ -42,6 +43,33 @@ def probe(extraction, regions, metal, shape, transformation):
     return (tuple(subcircuit.expanded_name() for subcircuit in path), net.expanded_name()), centre
 
 
+def merge_faults(layout, block, block_gds, layers):
+    """Cells under the partition in the merged GDS whose metal differs from the partition's own GDS."""
+    own = db.Layout()
+    own.read(block_gds)
+    if own.cell(block.name) is None:
+        raise CheckError(f"{block_gds} has no cell {block.name}")
+    conductors = [name for name in layers if re.fullmatch(r"[MV]\d+", name)]
+    faults = []
+    for index in sorted([block.cell_index()] + list(block.called_cells())):
+        merged = layout.cell(index)
+        # A copy that a merge renamed to keep it apart carries a $ suffix.
+        name = re.sub(r"\$\d+$", "", merged.name)
+        original = own.cell(name)
+        if original is None:
+            faults.append(f"{block.name} holds a cell {merged.name} that its own GDS lacks")
+            continue
+        for layer in conductors:
+            mine = own.find_layer(*layers[layer])
+            theirs = layout.find_layer(*layers[layer])
+            first = db.Region(original.shapes(mine)) if mine is not None else db.Region()
+            second = db.Region(merged.shapes(theirs)) if theirs is not None else db.Region()
+            if not (first ^ second).is_empty():
+                faults.append(f"{merged.name} under {block.name} differs on {layer} from its own GDS: the merge replaced it, "
+                              f"or the top holds another layout of {block.name}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
@@ -53,6 +81,7 @@ def main():
     parser.add_argument("--always-on", required=True, help="the top's supply")
     parser.add_argument("--ground", required=True)
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--block-gds", help="the partition's own GDS, to find cells that the merge replaced")
     options = parser.parse_args()
 
     layers = read_layer_map(options.technology)
@@ -142,6 +171,11 @@ def main():
             faults.append(f"{options.switched} of {name} is not joined to the {options.switched} pins of {options.top}")
         if not ground_joined:
             faults.append(f"{options.ground} of {name} is not joined to the {options.ground} pins of {options.top}")
+
+    if options.block_gds:
+        replaced = merge_faults(layout, block, options.block_gds, layers)
+        faults += replaced
+        print(f"{len(replaced)} cells of {options.block} differ from its own GDS")
 
     for fault in faults:
         print(f"fault: {fault}")

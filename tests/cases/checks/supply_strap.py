@@ -14,6 +14,7 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--technology", required=True)
+    parser.add_argument("--top", required=True)
     parser.add_argument("--layer", required=True, help="metal of the top's supply pins, such as M9")
     parser.add_argument("--nets", nargs=2, required=True)
     parser.add_argument("--overlap", type=float, default=0.5, help="um of strap inside each pin")
@@ -22,7 +23,10 @@ def main():
     layers = read_layer_map(options.technology)
     layout = db.Layout()
     layout.read(options.source)
-    top = layout.top_cell()
+    top = layout.cell(options.top)
+    if top is None:
+        print(f"{options.source} has no cell {options.top}")
+        return 1
     pins = layout.find_layer(*layers[f"{options.layer}.PIN"])
     drawn = layout.find_layer(*layers[options.layer])
     boxes = {net: [] for net in options.nets}
