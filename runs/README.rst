@@ -86,6 +86,15 @@ the router's markers, and the deck's result follows in brackets.
      - 0
      - 0 (deck passed)
      - 5,664 (54.3%)
+   * - `08 <08_bank_signoff_pass.rst>`_
+     - ssc_bank, layout of run 07, open item removed
+     - whole sign-off run, PASS
+     - 0 (+120.1 worst slack)
+     - 0
+     - +11.5
+     - 0
+     - 0 (deck passed)
+     - 5,664 (54.3%)
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
