@@ -73,9 +73,9 @@ def main():
         for pin in session.unannotated:
             faults.append(f"no parasitics on the loaded net of {pin} in {session.name}")
 
-    # worst crossing of each bank edge, beside the abstract's worst at the same edge in the same session
+    # worst crossing of each bank edge, beside the abstract's slack of the same path where it lists one
     print()
-    print(f"{'bank':8} {'path':5} {'check':6} {'session':9} {'flat':>8} {'abstract':>9} {'flat-abs':>9}  {'flat port':14} abstract port")
+    print(f"{'bank':8} {'path':5} {'check':6} {'session':9} {'flat':>8} {'abstract':>9} {'flat-abs':>9}  {'port':14} endpoint")
     for bank in options.banks:
         for direction in ("into", "out"):
             for check in ("setup", "hold"):
@@ -90,17 +90,21 @@ def main():
                     continue
                 (slack, startpoint, endpoint, port), session = min(candidates, key=lambda item: item[0][0])
                 slacks = abstract_slacks(options.abstract, session.mode, session.corner)[SIDES[check]]
-                side = 0 if direction == "into" else 1
-                edge = [(value, ends[side]) for ends, value in slacks.items() if ends[side].startswith(f"{bank}/")]
-                if edge:
-                    abstract, abstract_pin = min(edge)
-                    abstract_text = f"{abstract:9.4f} {slack - abstract:+9.4f}  {port:14} {abstract_pin[len(bank) + 1:]}"
-                elif direction == "into":
-                    raise CheckError(f"the top's abstract timing has no {check} endpoint at {bank}")
+                mark = ""
+                if direction == "into":
+                    found = [value for (end, _), value in slacks.items() if end == f"{bank}/{port}"]
                 else:
-                    abstract_text = f"{'-':>9} {'-':>9}  {port:14} -"
-                print(f"{bank:8} {direction:5} {check:6} {session.name:9} {slack:8.4f} {abstract_text}")
-    print("(the abstract lists the worst path of each endpoint only, so an edge out of a bank may show none)")
+                    found = [value for (end, start), value in slacks.items() if end == endpoint and start == f"{bank}/{port}"]
+                    if not found:
+                        found = [value for (end, _), value in slacks.items() if end == endpoint]
+                        mark = "*"
+                if found:
+                    abstract = min(found)
+                    abstract_text = f"{f'{abstract:.4f}{mark}':>9} {slack - abstract:+9.4f}"
+                else:
+                    abstract_text = f"{'-':>9} {'-':>9}"
+                print(f"{bank:8} {direction:5} {check:6} {session.name:9} {slack:8.4f} {abstract_text}  {port:14} {endpoint}")
+    print("(* the abstract lists only the worst path of each endpoint, which here starts elsewhere; - no such endpoint)")
 
     worst = {}
     for check in ("setup", "hold"):
