@@ -16,6 +16,7 @@ kit_liberty = $(foreach vt,RVT LVT SLVT,\
   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 KIT_SS_LIBERTY := $(call kit_liberty,SS)
 KIT_FF_LIBERTY := $(call kit_liberty,FF)
+KIT_TT_LIBERTY := $(call kit_liberty,TT)
 BANK_MACRO_LIBERTY := $(KIT_LIB)/fakeram_256x64.lib $(KIT_LIB)/fakeram7_64x28.lib
 TOP_MACRO_LIBERTY := $(KIT_LIB)/fakeram_256x64.lib
 
@@ -35,6 +36,7 @@ include tools/tools.mk
 -include flow/ssc_top/rules.mk
 -include tb/rules.mk
 -include checks/rules.mk
+include mk/signoff.mk
 
 synth: $(BANK_NETLIST) $(TOP_NETLIST)
 
@@ -171,6 +173,7 @@ bank-handoff: bank-final
 	cp $(BANK_FINAL).spef $(BANK_VIEWS)/ssc_bank.spef
 	$(call bank_view,slow,$(KIT_SS_LIBERTY))
 	$(call bank_view,fast,$(KIT_FF_LIBERTY))
+	$(call bank_view,typical,$(KIT_TT_LIBERTY))
 	@ls $(BANK_VIEWS)/ssc_bank*
 
 bank-views: bank-handoff
