@@ -86,7 +86,7 @@ the router's markers, and the deck's result follows in brackets.
      - 0
      - 0 (deck passed)
      - 5,664 (54.3%)
-   * - `08 <08_bank_signoff_pass.rst>`_
+   * - `09 <09_bank_signoff_pass.rst>`_
      - ssc_bank, layout of run 07, open item removed
      - whole sign-off run, PASS
      - 0 (+120.1 worst slack)

@@ -1,4 +1,4 @@
-08: whole sign-off run of the bank, SIGNOFF PASS
+09: whole sign-off run of the bank, SIGNOFF PASS
 ================================================
 
 The layout of run 07 (RTL at the freeze, d1a6cbf) was run again through
