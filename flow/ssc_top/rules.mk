@@ -51,11 +51,11 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ssc_top/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
   BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
-  ADDITIONAL_GDS=$(TOP_BANK_GDS) TOP_TOOL_HOOK=$(TOP_TOOL_HOOK) TOP_ROUTED_HOOK=$(TOP_ROUTED_HOOK) \
+  ADDITIONAL_GDS=$(TOP_MERGE_GDS) TOP_TOOL_HOOK=$(TOP_TOOL_HOOK) TOP_ROUTED_HOOK=$(TOP_ROUTED_HOOK) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(TOP_HOOKS))
 
-.PHONY: top-synth top-inputs top-floorplan top-place top-cts top-grt top-route top-final top-picture \
+.PHONY: top-synth top-inputs top-floorplan top-place top-cts top-grt top-route top-gds top-final top-picture \
   top-bumps top-ir top-clean
 
 top-synth: $(TOP_NETLIST)
@@ -100,11 +100,24 @@ top-grt: top-inputs
 	@grep -h -A14 "Final congestion report" $(TOP_LOGS)/5_1_grt.log | tail -14
 	@sed -n '1,/^worst slack/p' $(TOP_REPORTS)/5_grt_timing.rpt
 
+# bank GDS for the merge, with its via cells kept apart from the top's
+TOP_MERGE_GDS := $(TOP_WORK)/bank_gds/ssc_bank.gds
+
+$(TOP_MERGE_GDS): $(TOP_BANK_GDS) flow/ssc_top/bank_gds.py
+	@mkdir -p $(@D)
+	python3 flow/ssc_top/bank_gds.py $< $@
+
 # detailed route, fill, final database and GDS
-top-route: top-inputs
+top-route: top-inputs $(TOP_MERGE_GDS)
 	$(TOP_FLOW) finish > $(TOP_WORK)/route.log 2>&1 || { tail -30 $(TOP_WORK)/route.log; exit 1; }
 	@grep -h "Number of violations\|Total wire length =" $(TOP_LOGS)/5_2_route.log | tail -2
 	@ls -l $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+
+# GDS merged again from the final DEF, for a new bank GDS or merge
+top-gds: $(TOP_MERGE_GDS)
+	$(TOP_FLOW) do-gds > $(TOP_WORK)/gds.log 2>&1 || { tail -30 $(TOP_WORK)/gds.log; exit 1; }
+	@grep -h "ERROR\|orphan" $(TOP_LOGS)/6_1_merge.log
+	@ls -l $(TOP_RESULTS)/6_final.gds
 
 # picture of the routed top, drawn by OpenROAD's viewer from the DEF
 top-picture:
