@@ -1,8 +1,8 @@
 10: first whole sign-off run of the top
 =======================================
 
-The routed top with the sized grid and the repair on routed wires (record
-08) was put through the whole sign-off run with the bank of run 09 as its
+The routed top with the grid sized for the bank loads (commit 5d6286b) and
+the repair on routed wires (commit c0c5757) was put through the whole sign-off run with the bank of run 09 as its
 hardened block (``signoff run signoff/ssc_top.toml -j 8``, started at commit
 707d508's layout, with the bank's typical view written from its final
 database). The lines below were read from the run's log while mutants were

@@ -95,6 +95,15 @@ the router's markers, and the deck's result follows in brackets.
      - 0
      - 0 (deck passed)
      - 5,664 (54.3%)
+   * - `10 <10_top_first_signoff.rst>`_
+     - ssc_top, sized grid, repair on routed wires
+     - whole sign-off run, not finished at landing
+     - 0 (slack passed)
+     - 0
+     - passed
+     - 0
+     - not reached
+     - 48,807 (65%)
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
