@@ -25,11 +25,11 @@ BANK_RESULTS := $(BANK_WORK)/results/asap7/ssc_bank/base
 BANK_NETLIST := build/synth/ssc_bank/ssc_bank.v
 TOP_NETLIST := build/synth/ssc_top/ssc_top.v
 
-.PHONY: all synth bank-place bank-equivalence bank-views bank-handoff ci ci-function ci-bank-place ci-eqcheck ci-early ci-floorplan bank-picture clean-bank
+.PHONY: all synth bank-place bank-equivalence bank-views bank-handoff ci ci-function ci-bank-place ci-equivalence ci-early ci-floorplan bank-picture clean-bank
 all: bank-place
 
 # continuous integration; included rules add their own targets to CI_TARGETS
-CI_TARGETS := ci-function ci-bank-place ci-eqcheck ci-floorplan ci-early
+CI_TARGETS := ci-function ci-bank-place ci-equivalence ci-floorplan ci-early
 
 include tools/tools.mk
 -include model/rules.mk
@@ -137,7 +137,7 @@ ci-function:
 	test $$top -eq 0 -a $$bank -eq 0
 
 # equivalence of the placed bank and its RTL
-ci-eqcheck: bank-equivalence
+ci-equivalence: bank-equivalence
 
 # early sign-off of both levels' constraints
 CI_TOP_NETLIST := build/synth/ssc_top_early/ssc_top.v
