@@ -86,6 +86,15 @@ the router's markers, and the deck's result follows in brackets.
      - 0
      - 0 (deck passed)
      - 5,664 (54.3%)
+   * - `08 <08_top_grid_and_slew.rst>`_
+     - ssc_top, grid sized for the bank loads, repair on routed wires, via cells kept apart in the merge
+     - whole sign-off run (the run of 10), FAIL
+     - 0 (+15.6 worst slack)
+     - 0
+     - +13.8
+     - 3 tracks
+     - 0 (deck failed on the first merge)
+     - 48,807 (65%)
    * - `09 <09_bank_signoff_pass.rst>`_
      - ssc_bank, layout of run 07, open item removed
      - whole sign-off run, PASS
