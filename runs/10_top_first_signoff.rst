@@ -6,8 +6,8 @@ the repair on routed wires (commit c0c5757) was put through the whole sign-off r
 hardened block (``signoff run signoff/ssc_top.toml -j 8``, started at commit
 707d508's layout, with the bank's typical view written from its final
 database). The lines below were read from the run's log while mutants were
-still running at landing; the run's verdict was not reached in this
-session.
+still running. The run then ended in SIGNOFF FAIL, with DRC markers in the
+bank rows from the same merge fault; record 08 gives its verdict and figures.
 
 Passed: lock, placement, size, design, grid, equiv, rtl, parasitics, slack
 (36 of 36 items), corners, macros, bench, coverage, routing, power, gatesim,

@@ -106,7 +106,7 @@ the router's markers, and the deck's result follows in brackets.
      - 5,664 (54.3%)
    * - `10 <10_top_first_signoff.rst>`_
      - ssc_top, sized grid, repair on routed wires
-     - whole sign-off run, not finished at landing
+     - whole sign-off run, FAIL (record 08)
      - 0 (slack passed)
      - 0
      - passed
