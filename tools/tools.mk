@@ -69,6 +69,11 @@ bank-equivalence: $(BANK_RESULTS)/3_place.v
 	cd $(BANK_EQUIV) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; echo "equivalence: exit $$status"; test $$status -eq 0
 
+# bank clock tree
+# The bound is 5 ps under the specification's 30 ps target, since the project's
+# skew check over the extracted bank read 31.6 ps where the bound was 30.
+BANK_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 25
+
 # top clock tree
 # -max_skew is the layout tool's own bound; without it the tree builder spends skew on timing.
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
