@@ -52,14 +52,14 @@ BANK_STAGE_SCRIPTS := 1_synth:flow/ssc_bank/config.mk 2_1_floorplan:flow/common/
   2_1_floorplan:flow/ssc_bank/pins.tcl 2_2_floorplan_macro:flow/ssc_bank/macros.tcl \
   2_4_floorplan_pdn:flow/ssc_bank/pdn.tcl 3_3_place_gp:flow/common/scan_stitch.tcl \
   3_5_place_dp:flow/common/write_placed.tcl 4_1_cts:flow/ssc_bank/clock_tree.tcl \
-  4_1_cts:flow/ssc_bank/clock_repair.tcl
+  4_1_cts:flow/ssc_bank/clock_repair.tcl 4_1_cts:tools/tools.mk
 BANK_STAGES := $(sort $(foreach pair,$(BANK_STAGE_SCRIPTS),$(firstword $(subst :, ,$(pair)))))
 BANK_HOOKS := $(sort $(foreach pair,$(BANK_STAGE_SCRIPTS),$(CURDIR)/$(lastword $(subst :, ,$(pair)))))
 
 BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ssc_bank/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BANK_WORK) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(BANK_NETLIST) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(BANK_CTS_ARGS)' -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc \
   $(addprefix -o ,$(BANK_HOOKS))
 
 .PHONY: bank-inputs bank-cts bank-grt bank-route bank-final

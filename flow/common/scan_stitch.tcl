@@ -86,6 +86,7 @@ dict for {port members} $flops {
 }
 
 set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : {}}]
+set last_patterns [expr {[info exists ::env(SCAN_LAST)] ? $::env(SCAN_LAST) : {}}]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
 dict for {port indexes} $chains {
@@ -109,6 +110,27 @@ dict for {port indexes} $chains {
     set end [expr {($chain + 1) * $total / $count}]
     set members [lrange $ordered $start [expr {$end - 1}]]
     set start $end
+
+    # A chain ends on a register that reset sets, so that scan_out is known
+    # once reset has acted in the functional mode: the member nearest the end
+    # that matches SCAN_LAST is moved there.
+    if {[llength $last_patterns]} {
+      set found -1
+      for {set position [expr {[llength $members] - 1}]} {$position >= 0 && $found < 0} {incr position -1} {
+        foreach pattern $last_patterns {
+          if {[string match $pattern [[lindex $members $position] getName]]} {
+            set found $position
+            break
+          }
+        }
+      }
+      if {$found < 0} {
+        error "scan: chain $index holds no register that matches SCAN_LAST ($last_patterns)"
+      }
+      set chosen [lindex $members $found]
+      set members [concat [lreplace $members $found $found] [list $chosen]]
+      puts "scan: chain $index ends on [$chosen getName], [expr {[llength $members] - 1 - $found}] places from the end"
+    }
 
     # A chain must not end on a synchronizer's first stage, whose output may
     # feed only the next stage.

@@ -56,12 +56,15 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/write_placed.tcl
 # scan
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = clk:0 clk:1
+# Each chain ends on a register that reset sets, so that scan_out is known
+# after reset (interface specification, Resets).
+export SCAN_LAST = u_line_state.valid_bits* u_line_state.dirty_bits* u_line_state.lru_bits* u_line_state.speculative_bits* u_line_state.select_bits*
 
 # clock tree
 # The tree is built for skew alone. Timing is repaired in the hook after it,
 # once the SDC has been read again so that the port budgets follow the tree.
 export PRE_CTS_TCL = $(BANK_FLOW_DIR)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+# The tree builder's arguments come from the make include of the tools (CTS_ARGS).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/clock_repair.tcl
 export SETUP_SLACK_MARGIN = 10
