@@ -23,7 +23,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views for the core are written without the port driver,
+# which the model would otherwise count into every arc.
+if {![info exists ::top_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -63,14 +67,12 @@ set_output_delay {*}$hclk_outside -max 1250 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
 # scan
-# Chain 2 runs on hclk and the others on clk. scan_en reaches both domains, so
-# it is timed against both clocks from the tester's 250 ps.
+# Chain 2 runs on hclk and the others on clk. scan_en is timed against clk
+# from the tester's 250 ps; its paths into chain 2's flops are bounded below.
 set clk_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$clk_outside -max 250 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
-set_input_delay {*}$hclk_outside -max 250 -add_delay [get_ports scan_en]
-set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -max 250 [get_ports {scan_in[2]}]
 set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[2]}]
 set_output_delay {*}$clk_outside -max 250 $clk_scan_outputs
@@ -109,10 +111,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# scan enable across the clocks
-# scan_en carries an input delay against each clock, so that the flops of each
-# domain see the tester's 250 ps against their own clock. The pairs that start
-# on one clock and end on the other are no paths of the tester, and the bound
-# above would otherwise time the clk flops against hclk's edge.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# scan enable into the hclk flops
+# scan_en is static in operation (tied low) and changes only between shift
+# and capture, where the tester holds it for one whole hclk period before the
+# capture edge. Its paths from the clk-timed port into chain 2's hclk flops
+# are therefore bounded to one hclk period, which takes precedence over the
+# clk to hclk bound above, and hold is not timed across the clocks.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]

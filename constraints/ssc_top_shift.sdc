@@ -93,10 +93,8 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n hrst_n pwr_sc_g
 set_false_path -hold -from [get_ports {rst_n hrst_n pwr_sc_good}]
 
 # regulator request
-# The package regulator samples pwr_sc_on without a clock, so only the path
-# from the sequencer's register is bounded.
-set_max_delay 1250 -ignore_clock_latency -to [get_ports pwr_sc_on]
-set_false_path -hold -to [get_ports pwr_sc_on]
+# scan_mode holds the regulator request on in shift, so pwr_sc_on has no path
+# here and needs no bound; the functional mode bounds it.
 
 # clk and hclk crossings
 # The two tester clocks stay unrelated in shift, and the functional crossings
