@@ -30,6 +30,7 @@ signoff-build:
 	@if [ "$(SIGNOFF_FRESH)" = 1 ]; then $(MAKE) --no-print-directory signoff-clean; fi
 	$(MAKE) --no-print-directory bank-handoff
 	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-handoff
 
 signoff-clean: clean-bank top-clean
 	rm -rf build/synth build/ssc_bank/views
@@ -59,12 +60,13 @@ signoff-checks:
 # hand-off views of both levels
 HANDOFF := build/handoff
 HANDOFF_BANK = build/ssc_bank/views/ssc_bank.gds build/ssc_bank/views/ssc_bank.lef \
-  build/ssc_bank/views/ssc_bank_slow.lib build/ssc_bank/views/ssc_bank_fast.lib \
+  build/ssc_bank/views/ssc_bank_slow.lib build/ssc_bank/views/ssc_bank_typical.lib build/ssc_bank/views/ssc_bank_fast.lib \
   build/ssc_bank/views/ssc_bank.v build/ssc_bank/views/ssc_bank.spef build/ssc_bank/views/ssc_bank.sdc \
   constraints/ssc_bank_func.sdc constraints/ssc_bank_shift.sdc power/ssc_bank.upf
 HANDOFF_TOP_VIEWS ?= build/ssc_top/views
 HANDOFF_TOP = $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_VIEWS)/ssc_top.lef \
-  $(HANDOFF_TOP_VIEWS)/ssc_top_slow.lib $(HANDOFF_TOP_VIEWS)/ssc_top_fast.lib \
+  $(HANDOFF_TOP_VIEWS)/ssc_top_slow.lib $(HANDOFF_TOP_VIEWS)/ssc_top_typical.lib $(HANDOFF_TOP_VIEWS)/ssc_top_fast.lib \
+  $(HANDOFF_TOP_VIEWS)/ssc_top.sdc \
   $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
   constraints/ssc_top_func.sdc constraints/ssc_top_shift.sdc power/ssc_top.upf $(TOP_BUMPS)
 
