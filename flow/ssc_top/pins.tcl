@@ -17,9 +17,10 @@ proc ports_matching {block patterns} {
   return [lsort -dictionary $names]
 }
 
-# Free places for pins on one edge: every second track of the layer, kept clear of the supply straps
-# that reach within a few microns of that edge.
-proc free_slots {block layer edge} {
+# Free places for pins on one edge: every step-th track of the layer (every second by default), kept
+# clear of the supply straps that reach within a few microns of that edge, or with whole_column of
+# every strap on the track anywhere across the die.
+proc free_slots {block layer edge {whole_column 0} {step 2}} {
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set grid [$block findTrackGrid $layer]
@@ -39,7 +40,7 @@ proc free_slots {block layer edge} {
           south {expr {[$box yMin] < [$die yMin] + $reach}}
           west {expr {[$box xMin] < [$die xMin] + $reach}}
         }]
-        if {!$near} continue
+        if {!$near && !$whole_column} continue
         if {$vertical} {
           lappend blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
         } else {
@@ -55,7 +56,7 @@ proc free_slots {block layer edge} {
   set last ""
   foreach track $tracks {
     if {$track < $low + $reach || $track > $high - $reach} continue
-    if {$last ne "" && $track - $last < 2 * [$layer getPitch]} continue
+    if {$last ne "" && $track - $last < $step * [$layer getPitch]} continue
     set free 1
     foreach span $blocked {
       if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
@@ -106,10 +107,14 @@ foreach inst [$block getInsts] {
 set banks [lmap pair [lsort -dictionary -index 0 $banks] {lindex $pair 1}]
 
 # load-store and retire ports: north edge, centred on the channel between banks 1 and 2
+# Their wires run straight down M7 over the banks, where no layer runs across, into the south band.
+# The band's M7 straps lie off the banks' ones, so a pin is kept clear of both: a pin on a band
+# strap's track had to step aside over a bank, where global routing has no room across
+# (horizontal overflow with capacity 0 over banks 1 and 2, and at the band's top row).
 set m7 [$tech findLayer M7]
 set north [ports_matching $block {st0_* st1_* ret_* ld0_* ld1_*}]
 set row_centre [expr {([[[lindex $banks 1] getBBox] xMax] + [[[lindex $banks 2] getBBox] xMin]) / 2}]
-set slots [slots_around [free_slots $block $m7 north] $row_centre [llength $north]]
+set slots [slots_around [free_slots $block $m7 north 1 3] $row_centre [llength $north]]
 place_on_edge $block $m7 north $north $slots
 utl::info FLW 932 [format "%d pins on the north edge from x %.2f to %.2f um" [llength $north] \
   [expr {[lindex $slots 0] / double($dbu)}] [expr {[lindex $slots end] / double($dbu)}]]
