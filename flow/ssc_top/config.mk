@@ -91,3 +91,6 @@ export GND_NETS_VOLTAGES =
 # scan
 export SCAN_ENABLE = scan_en
 export SCAN_ASYNC_INPUTS = rst_n hrst_n pwr_sleep_req pwr_sc_good
+# Each chain ends on a register that reset sets, so that scan_out is known after
+# reset (interface specification, Resets).
+export SCAN_LAST = u_fault_detector.state* u_fault_detector.cmd_ack* u_queue.slot_valid* u_request_xbar.bank_ready_seen* u_return*.read_pointer* u_return*.write_pointer* u_return*.used* u_l2_arbiter.outstanding* u_region.pending* u_region.st_accepted* u_power.state* u_ahb.state* u_ahb.ahb_readyout* u_ahb.ahb_resp*

@@ -138,20 +138,38 @@ set south_flops [lmap entry [lrange $entries 0 [expr {$half - 1}]] {lindex $entr
 set north_flops [lmap entry [lrange $entries $half end] {lindex $entry 0}]
 set chains [list [chain_order $south_flops] [chain_order $north_flops] [chain_order $bus_flops]]
 
+# registers that reset sets, by name
+proc reset_register {name} {
+  if {![info exists ::env(SCAN_LAST)]} {
+    return 1
+  }
+  foreach pattern $::env(SCAN_LAST) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # stitch scan_in[k] through the chain to scan_out[k]
 foreach chain $chains index {0 1 2} {
   if {[llength $chain] == 0} {
     utl::error FLW 943 "chain $index has no flops"
   }
 
+  # The chain ends on a register that reset sets, so that scan_out is known
+  # once reset has acted in the functional mode, and never on a synchronizer's
+  # first stage: the member nearest the end that matches SCAN_LAST is moved there.
   set position [expr {[llength $chain] - 1}]
-  while {$position >= 0 && [dict exists $first_stage [lindex $chain $position]]} {
+  while {$position >= 0 && ([dict exists $first_stage [lindex $chain $position]]
+                            || ![reset_register [[lindex $chain $position] getName]])} {
     incr position -1
   }
   if {$position < 0} {
-    utl::error FLW 944 "chain $index holds only synchronizer stages"
+    utl::error FLW 944 "chain $index holds no register that matches SCAN_LAST and is no synchronizer stage"
   }
   set tail [lindex $chain $position]
+  utl::info FLW 949 "chain $index ends on [$tail getName], [expr {[llength $chain] - 1 - $position}] places from the end"
   set chain [concat [lreplace $chain $position $position] [list $tail]]
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
