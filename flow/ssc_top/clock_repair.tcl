@@ -52,7 +52,13 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# table clock pins onto the nearest leaf
+# table clock pins onto a copy of the nearest leaf driver
+# Hung straight on a leaf, a table's clock pin and its wire slowed that leaf's
+# edges to 63.7 ps at the typical corner, over the 60 ps limit, at the 16
+# registers beside it. Each table gets a buffer of its own instead, beside its
+# clock pin, fed by the same net as the nearest leaf driver, so that it sees
+# the registers' latency.
+set index 0
 foreach entry $::table_clock_pins {
   lassign $entry name root_name
   set pin [[$block findInst $name] findITerm clk]
@@ -70,9 +76,22 @@ foreach entry $::table_clock_pins {
   if {$best eq ""} {
     utl::error FLW 953 "no leaf of $root_name for $name"
   }
-  $pin connect $best
-  puts [format "clock: %s on %s, driver %.1f um away" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+  set sibling [[net_driver $best] getInst]
+  set feed [[$sibling findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$sibling getMaster] "table_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "table_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on %s, fed from %s beside %s, %.1f um away" $name [$buffer getName] [$feed getName] \
+    [$sibling getName] [expr {double($best_distance) / $dbu}]]
+  incr index
 }
+global_connect
+detailed_placement
 
 # constraints again, now against the tree
 set ::clock_tree_built 1
