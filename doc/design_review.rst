@@ -65,7 +65,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - R11
      - medium
      - About 500 load-store and retire pins on M7 fill a corridor over one bank and leave it no M7 ``VDD_SC`` straps, which the bank's own IR check cannot see.
-     - A 64 um corridor centred on the channel between banks 1 and 2, pins at two tracks, a ``VDD_SC`` and ``VSS`` strap pair about every 10 um.
+     - A 121.4 um corridor centred on the channel between banks 1 and 2, pins at three tracks and clear of every M7 strap on their column, a ``VDD_SC`` and ``VSS`` strap pair about every 10 um over the banks.
      - top-level IR, with banks 1 and 2 reported beside banks 0 and 3
    * - S1
      - high

@@ -202,7 +202,7 @@ Modes
      - high
      - clamps held open, ``pwr_sc_on`` held high, bank clock gates enabled through their test enable
 
-Scan is full scan with muxed scan flops, in 11 chains that each stay inside one level and one clock (the interface specification, Scan). Holding the clamps open and ``pwr_sc_on`` high in ``shift`` keeps a pattern shifted through the sequencer's flops from clamping the bank chains or switching ``VDD_SC`` off.
+Scan is full scan with muxed scan flops, in 11 chains that each stay inside one level and one clock (the interface specification, Scan). Chains are stitched by location after the first global placement, and each ends on a register that reset sets, never on a synchronizer's first stage, so that ``scan_out`` is known once reset has acted in operation (the interface specification, Resets). Holding the clamps open and ``pwr_sc_on`` high in ``shift`` keeps a pattern shifted through the sequencer's flops from clamping the bank chains or switching ``VDD_SC`` off.
 
 Power domains and sequencing
 ----------------------------
@@ -263,7 +263,7 @@ Four banks and three 10 um channels need 4 x 125.28 + 3 x 10 = 531.12 um. The ro
 Pins and bumps
 ~~~~~~~~~~~~~~
 
-The 502 load-store and retire pins sit on M7 on the north edge, at two tracks of 0.064 um a pin, which is about 64 um of pin slots. With a ``VDD_SC`` and ``VSS`` strap pair kept about every 10 um through it, the corridor is 76.4 um wide (x 279.38 to 355.79), centred on the channel between banks 1 and 2. The pins run down over banks 1 and 2 to the south band, which thins the M7 feed of those two banks, so the top-level IR analysis reports them beside banks 0 and 3. Below M7 the strip between the banks' north edge and the die edge is blocked. The L2 link and ``clk`` leave on the south edge under the row centre. AHB, power handshake, scan, ``hclk`` and the resets are on the west edge above the tables.
+The 502 load-store and retire pins sit on M7 on the north edge, at three tracks of 0.064 um a pin, which is about 96 um of pin slots. Each pin keeps clear of every M7 strap on its column, over the banks and in the south band, whose straps lie off the banks' ones; with a ``VDD_SC`` and ``VSS`` strap pair about every 10 um over the banks and a ``VDD`` and ``VSS`` pair in the band, the corridor is 121.4 um wide (x 256.91 to 378.32), centred on the channel between banks 1 and 2. At two tracks a pin and clear only of the straps near the edge, global routing left 4 to 7 gcell edges short of tracks, where pins on a band strap's column stepped aside over a bank, which has no layer across (run 11). The pins run down over banks 1 and 2 to the south band, which thins the M7 feed of those two banks, so the top-level IR analysis reports them beside banks 0 and 3. Below M7 the strip between the banks' north edge and the die edge is blocked. The L2 link and ``clk`` leave on the south edge under the row centre. AHB, power handshake, scan, ``hclk`` and the resets are on the west edge above the tables.
 
 Bumps lie on a 40 um grid in rows at y 20, 60 and 100, in columns from x 20. Bumps over the partition row carry ``VDD_SC`` and ``VSS``, and the rest ``VDD`` and ``VSS``. The bump view is generated from the floorplan and gives the IR analysis its sources.
 
