@@ -114,5 +114,37 @@ the router's markers, and the deck's result follows in brackets.
      - not reached
      - 48,807 (65%)
 
+   * - `11 <11_rebuild_and_top_signoff.rst>`_
+     - ssc_bank, chains end on reset registers, tree bound 25 ps
+     - whole sign-off run, PASS
+     - 0 (+118.6 worst slack)
+     - 0
+     - +10.1
+     - 0
+     - 0 (deck passed)
+     - 5,642 (54.6%)
+   * - `11 <11_rebuild_and_top_signoff.rst>`_
+     - ssc_top, layout F: north pins at three tracks, clear of every M7 strap
+     - whole sign-off run, FAIL (clock slew)
+     - 0 (+38.9 worst slack)
+     - 0
+     - passed
+     - 0
+     - 0 (deck passed)
+     - not read
+   * - `11 <11_rebuild_and_top_signoff.rst>`_
+     - ssc_top, layout G: chains end on reset registers, tables on own clock buffers
+     - whole sign-off run, PASS
+     - 0 (+29.4 worst slack)
+     - 0
+     - +13.8
+     - 0
+     - 0 (deck passed)
+     - 48,742 (64.7%)
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
+from the whole runs of records 09 (the bank) and 11 (the top, layout G), and
+later whole runs are held to it within 2%.
+
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
