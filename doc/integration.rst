@@ -151,7 +151,7 @@ Hand-off views
    * - LEF
      - abstract of ``ssc_top`` with pins on M7 and M6 and the supply pins
    * - Liberty
-     - timing models at the slow (SS, 0.63 V, 100 C) and fast corners
+     - timing models at the slow (SS, 0.63 V, 100 C), typical and fast corners, each written in a session of its own from the functional SDC without the port driver
    * - netlist
      - routed Verilog netlist of the top and of the bank
    * - SPEF
@@ -163,4 +163,4 @@ Hand-off views
    * - bump view
      - ``flow/ssc_top/bumps.csv``
 
-``make bank-handoff`` writes the bank's GDS, netlist, SPEF, LEF and its slow and fast Liberty. The top's hand-off target is not written yet.
+``make bank-handoff`` writes the bank's GDS, netlist, SPEF, LEF, SDC and its slow, typical and fast Liberty, and ``make top-handoff`` writes the same views of the routed top. ``make handoff`` gathers both levels' views with the constraints, UPF, bump view and sign-off reports into ``build/handoff`` with a checksum list. The top's timing views carry no input driver, so the core's own drivers set the input edges; with ideal edges their own sessions show hold misses of up to 6.6 ps at SS on input paths, which the sign-off's driver removes.

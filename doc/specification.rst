@@ -323,7 +323,7 @@ Clock trees
      - 30 ps over the top's registers and the bank port registers, counting each bank's insertion delay from its timing view
      - as built, no bound
 
-The SRAM and table clock pins are hung on the register tree after it is built, because a separate macro tree would run ahead of the registers and hold repair would then pad every macro input. The project's flat clock check (``make check-clock-levels``) measures both targets across the levels. On the bank of run 09 and the top of run 06 it reads 31.6 ps inside a bank at SS and 42.9 ps (SS) and 44.7 ps (FF) over the top's registers and the bank port registers, so both targets are still missed and stand as open items.
+The SRAM and table clock pins are hung on the register tree after it is built, because a separate macro tree would run ahead of the registers and hold repair would then pad every macro input. The project's flat clock check (``make check-clock-levels``) measures both targets across the levels. On the layouts of run 11 it reads 33.6 ps inside a bank at SS and 47.9 ps (SS) and 46.9 ps (FF) over the top's registers and the bank port registers, whose banks are clocked up to about 25 ps ahead of the top's registers, so both targets are still missed and stand as open items.
 
 Protocol models
 ---------------
