@@ -140,6 +140,10 @@ ci-function:
 ci-equivalence: bank-equivalence
 
 # early sign-off of both levels' constraints
+# CI builds no bank views, so the top's early run has the banks as black boxes
+# and leaves its exceptions unmatched as a note. In a checkout that holds the
+# bank's views it judges them, and the scan-enable bound into the hclk flops
+# fails there, because no scan flop is in the netlist before layout.
 CI_TOP_NETLIST := build/synth/ssc_top_early/ssc_top.v
 ci-early: bank-place $(CI_TOP_NETLIST)
 	signoff run signoff/ssc_bank.toml -j $(NUM_CORES) --early $(BANK_RESULTS)/3_place.def --out build/ssc_bank/early
