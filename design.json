@@ -70,7 +70,8 @@
       "+test=sleep",
       "+test=directed",
       "+test=writeback_hazard",
-      "+test=model_findings"
+      "+test=model_findings",
+      "+test=write_buffer +seed=22"
     ]
   },
   "spec": "doc/interface.rst",

@@ -494,6 +494,8 @@ The self-checking testbench drives ``ssc_top`` from the interface specification 
      - a committed word in the write buffer when its line is evicted or flushed
    * - ``+test=model_findings``
      - the protocol models' ``sleep_commit_store`` and ``rollback_during_replay``
+   * - ``+test=write_buffer`` (seed 22)
+     - all four ports on one bank at a time over five lines, with short regions, so that stores wait in the write buffer behind the reads of the next accesses; then dirty victims whose fill comes in the cycle after the request
 
 Mutants and coverage are those of the sign-off command, at both levels. The project's own checks cover what the sign-off command does not judge. Each was seen to fail on a bad input kept in ``tests/cases/checks/``.
 
