@@ -245,3 +245,34 @@ the figure counts the SRAM clock pins hung on the register tree; it read
 bound does not govern it. A delay at each bank's clock pin after the tree,
 of about the 25 ps by which the banks lead, is the estimated mend; it was
 not tried in this run. The miss stands in ``signoff/pending``.
+
+Repeat with the new bench
+-------------------------
+
+With the ``write_buffer`` run in the bench (commit 93b5a4d), the bank's
+whole run ended in SIGNOFF PASS again (28 passed, record within 2% of run
+09's figures). The top's whole run was started at the same moment as the
+bank's, which emptied the bank's report while the top's run read it: the
+top then failed ``levels`` (no run of the bank had judged its GDS) and
+``record`` (power read as 20.0 mW without the banks' own figures, against
+127.97 mW), and passed the other 28 checks. It was run again after the
+bank's run had ended; that run had not ended when this record was written.
+
+Clean checkout
+--------------
+
+``make signoff`` ran in a fresh clone of commit 2fe777c, with an empty build
+folder, on four threads for the layout and the sign-off runs. It rebuilt
+both levels to GDS and their hand-off views, and its sign-off runs gave
+exactly the figures of the runs above (top setup +29.362 ps, hold
++13.845 ps, 127.97 mW, 781,270 um of wire; bank setup +118.56 ps, hold
++10.058 ps, 26.993 mW). The bank's run ended in SIGNOFF PASS. The top's
+passed 29 checks and failed ``record``, because ``runs/signoff.csv`` had no
+row for the top at that commit (it was recorded at commit b8c29a9).
+The project's checks that it then ran on the final layouts all passed
+except the clock-level check, with the figures above (flat timing +29.0 and
++13.6 ps, clock skew 47.9 ps across the levels), so it ended with 0 of its 2
+steps passed. It took 164 minutes beside the other runs of this record.
+
+CI (``.ci/run`` with an empty ``HOME``) passed in a fresh clone of commit
+e1b3257 in 18 minutes: 5 passed, 0 failed.
