@@ -256,7 +256,20 @@ bank's, which emptied the bank's report while the top's run read it: the
 top then failed ``levels`` (no run of the bank had judged its GDS) and
 ``record`` (power read as 20.0 mW without the banks' own figures, against
 127.97 mW), and passed the other 28 checks. It was run again after the
-bank's run had ended; that run had not ended when this record was written.
+bank's run had ended (``signoff run signoff/ssc_top.toml -j 10``, commit
+6b67300, 46 minutes) and ended in SIGNOFF PASS, with every figure within 2%
+of the record::
+
+    PASS  slack        36 of 36 items passed, 377 s
+    PASS  clocks       16 of 16 items passed, 1029 s
+    PASS  mutants      2 of 2 items passed, 1848 s
+    PASS  drc          3 of 3 items passed, 2355 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ssc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutants check still lists five survivors at the top, all of the table
+above but top 90.
 
 Clean checkout
 --------------
