@@ -242,8 +242,8 @@ L2 link (``l2_``)
      - line address
    * - ``l2_req_id``
      - out
-     - 2
-     - requesting bank
+     - 3
+     - requesting bank in bits [2:1], its fill line in bit 0
    * - ``l2_fill_valid``
      - in
      - 1
@@ -258,8 +258,8 @@ L2 link (``l2_``)
      - the whole line, word ``w`` in bits [64w+63:64w]
    * - ``l2_fill_id``
      - in
-     - 2
-     - bank of the request
+     - 3
+     - ``l2_req_id`` of the request
    * - ``l2_wb_valid``
      - out
      - 1
@@ -358,7 +358,7 @@ Scan (``scan_``)
 Ordering
 --------
 
-A load hit returns 6 cycles after the edge that accepts it: ``ldN_rvalid`` is high in the sixth cycle after acceptance, with ``ldN_rready`` high. A store to the same word in an earlier cycle, and any other request to a different bank, is no conflict and adds no delay. A miss, a full return path, a held writeback and a busy bank are conflicts, and the load then returns later. A bank is busy for one cycle when both write-buffer entries wait for data macros that the next access reads and the store ahead of it adds a third word.
+A load hit returns 6 cycles after the edge that accepts it: ``ldN_rvalid`` is high in the sixth cycle after acceptance, with ``ldN_rready`` high. A store to the same word in an earlier cycle, and any other request to a different bank, is no conflict and adds no delay. A miss, a full return path, a held writeback and a busy bank are conflicts, and the load then returns later. A bank may have two misses outstanding to the L2, when the request behind a miss also misses in another set; both then wait for their fills, and a bank still performs and answers its requests in acceptance order. A bank is busy for one cycle when both write-buffer entries wait for data macros that the next access reads and the store ahead of it adds a third word.
 
 Requests accepted at one edge are ordered commit or rollback first, then ``st0``, ``st1``, ``ld0``, ``ld1``. Every bank performs its requests in that order. A load returns the data written by every store ordered before it, and by none ordered after it.
 
@@ -403,7 +403,7 @@ Each of the 256 table entries holds one bit for each 64-byte chunk of a 4 KB pag
 L2 link rules
 -------------
 
-The L2 returns one fill for each request, with the request's id, in any order across ids. The block has at most one request outstanding for each id. A writeback carries only committed data, and only a line that a commit has made dirty since its fill is written back. The L2 must order an accepted writeback before any later request for the same line. ``rst_n`` must also reset the L2's end of the link, because the block drops every ``valid`` of the link while ``rst_n`` is low and forgets its outstanding requests.
+The L2 returns one fill for each request, with the request's id, in any order across ids. The block has at most one request outstanding for each id, so at most two for each bank, one for each of its fill lines, and the L2 may return the two fills of a bank in either order. A writeback carries only committed data, and only a line that a commit has made dirty since its fill is written back. The L2 must order an accepted writeback before any later request for the same line. ``rst_n`` must also reset the L2's end of the link, because the block drops every ``valid`` of the link while ``rst_n`` is low and forgets its outstanding requests.
 
 AHB registers
 -------------
@@ -578,15 +578,23 @@ Bank partition ports
    * - ``miss_ready``
      - in
      - 1
-     - a miss transfer takes place at an edge where ``miss_valid`` and ``miss_ready`` are high; the top keeps at most one miss outstanding for each bank and never raises ``miss_ready`` in the cycle after a transfer
+     - a miss transfer takes place at an edge where ``miss_valid`` and ``miss_ready`` are high; the bank keeps at most one miss outstanding for each of its two fill lines, and the top never raises ``miss_ready`` in the cycle after a transfer
    * - ``miss_line``
      - out
      - 33
      - {tag, set}; the top adds the bank bits
+   * - ``miss_id``
+     - out
+     - 1
+     - fill line of the request, 0 for F0 and 1 for F1
    * - ``fill_valid``
      - in
      - 1
      - the fill of this bank's request
+   * - ``fill_id``
+     - in
+     - 1
+     - ``miss_id`` of the request that the fill answers
    * - ``fill_data``
      - in
      - 256

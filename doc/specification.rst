@@ -138,11 +138,25 @@ A line's dirty bit is set by the commit that makes one of its words committed. A
 Misses
 ~~~~~~
 
-A miss in B2 stalls the bank. The request in B2 and the one in B1 are replayed in order after the fill, ahead of any new request. The victim is an invalid way if there is one, else the least recently used way that is not speculative. The bank waits until the write buffer is empty before it reads a victim or writes a fill. A dirty victim is read, a word a cycle, from its select copies into the writeback buffer. A writeback stays in the bank until the L2 accepts it, and a miss to a line still held there waits for that acceptance.
+A bank has two fill lines, F0 and F1, and each serves a miss of its own, so a bank may have two misses outstanding to the L2. The L2 request's id names the bank and the fill line (the interface specification, L2 link). Hits do not continue under a miss: while a bank serves its misses no new request enters B1, and every request still completes in acceptance order.
 
-The fill buffer holds one line, not the two that the requirements name. A bank has one miss outstanding and stalls until its fill is installed, so a second fill line would never hold data. The writeback buffer holds two lines, so a dirty victim can wait for the L2 while the next fill arrives. This departure from the requirements is listed as an open item.
+The first miss. A miss in B2 stalls the bank. The victim is an invalid way if there is one, else the least recently used way that is not speculative. The bank waits until the write buffer is empty and the request's line is not held in the writeback buffer, sends the request for F0, and reads a dirty victim, a word a cycle, from its select copies into the writeback buffer.
 
-A store miss to a set whose two lines are both speculative is dropped and reported as overflow, and the bank goes on. A load miss to such a set is sent to the L2 and answered from the fill buffer without allocating a line.
+The second miss. Once the first request has been sent and its victim read, the miss unit looks up the request at the head of the bank's queue, which is the next request in acceptance order: it reads both tags of that request's set in one cycle and compares them in the next (the probe). If the request misses, it becomes the second miss and its request is sent for F1 without waiting for the first fill, provided that
+
+* its set differs from the first miss's set,
+* its set has a way that may be a victim, so that the second miss allocates a line, and
+* no commit or rollback is held in the bank.
+
+The second miss chooses its victim by the same rule, waits like the first for its line to leave the writeback buffer, and with a dirty victim also waits for room in the writeback buffer before it reads the victim. A request at the head that hits, misses to the first miss's set, misses to a set whose two lines are speculative, or meets a held commit or rollback, is not a second miss: it waits in the queue and runs after the first miss, as any request behind a miss does. A load or store to a line whose fill is in flight is therefore never a second miss; it waits, and hits once the fill is installed.
+
+Fills. The L2 returns the two fills in either order. Each fill is held in its fill line until it is installed, a word a cycle, into the victim's select copies with its tag, and the installs are made one after the other in the order in which the fills arrived. When every outstanding fill is installed, the first miss's request is replayed from B2, ahead of any new request, and the queue then goes on with the second miss's request, which now hits. The probe, the second miss's wait and its victim read delay the first install by up to eight cycles when the first fill comes back sooner than that.
+
+Ordering. No speculative data reaches the L2, because a victim is never speculative and is read from its select copies. A speculative line is never evicted. A miss, first or second, to a line held in the writeback buffer waits until the L2 has accepted it, and the L2 orders an accepted writeback before any later request for the same line (the interface specification, L2 link rules). A commit or rollback held in the bank waits until both misses are over, by the rule of the bank pipeline, and keeps a second miss from starting. The sleep flush starts only when the bank is quiet, so never with a fill outstanding. ``rst_n`` drops both fill lines and the writeback buffer, and resets the L2's end of the link with them.
+
+The writeback buffer holds two lines, a staged line in which a victim is assembled and an output line that waits for the L2. With two dirty victims, the first victim's line moves on to the output line and the second victim is read into the staged line.
+
+A store miss to a set whose two lines are both speculative is dropped and reported as overflow, and the bank goes on; no request is sent, so no second miss starts behind it. A load miss to such a set is sent to the L2 and answered from F0 without allocating a line. A second miss can start behind it, and is installed and replayed as above once the load has been answered.
 
 Region controller
 ~~~~~~~~~~~~~~~~~
