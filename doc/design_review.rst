@@ -1,7 +1,7 @@
 Kirkenes-SSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M3. Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M3. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,53 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - ``rollback_behind_stall``: a load stalled in B1 by a full write buffer reads after a rollback that reached the bank in the stall cycle. The top cannot send a rollback this soon after the last store, so the case exists at the bank boundary only.
      - Covered by the rule of M2.
      - ``make model``
+   * - F1
+     - high
+     - Two misses evict dirty lines while the L2 holds ``wb_ready`` low, so the output line and the staged line are both full. A third miss with a dirty victim, as first written, raised its request and read its victim into the full staged line, overwriting a committed line before it reached the L2.
+     - A miss, first or second, raises its request only when, with a dirty victim, the staged line is free (specification, Misses).
+     - ``+test=fill_cases`` (three dirty victims behind a held ``wb_ready``), ``make model``
+   * - F2
+     - medium
+     - A second miss whose own line waits in the writeback buffer, or whose dirty victim finds no room, waits for the L2's ``wb_ready``. As first written the first fill's install waited behind it, so the first miss's latency had no bound and depended on an unrelated writeback.
+     - A fill that has arrived is installed ahead of a second miss that still waits to raise its request. The first install is delayed by at most the probe and one victim read.
+     - ``+test=fill_cases`` (second miss to a line in the writeback buffer), ``make model``
+   * - F3
+     - high
+     - As first written the first miss's request was replayed only after both fills, so a load whose fill returned after 20 cycles waited for a second fill that returned after 300.
+     - The first request is replayed as soon as F0 is installed. The second stays at the head of the queue until F1 is installed, and F1's install waits for the write buffer that the replayed store may leave.
+     - ``+test=fill_overlap`` (fast F0, slow F1), ``make model``
+   * - F4
+     - medium
+     - The pipeline model had no input queue, no second fill line, fills only in the cycle after the request and one writeback line, so the probe and the fill order were not model-checked.
+     - The pipeline model holds the queue head, both fill lines with fills in either order, and both writeback lines (specification, Pipeline model).
+     - ``make model``, ``make model-faults``
+   * - F5
+     - low
+     - The conditions of a second miss had no sampling cycle, a command arriving between the compare and the request was not covered, ``sent`` was undefined (the bank has one miss port), and an empty queue at the probe was not covered.
+     - The conditions are sampled in the compare cycle and a second miss is never cancelled. The probe is made once. F1's request is raised once the first request has been transferred.
+     - ``+test=fill_cases`` (commit after the compare, ``l2_req_ready`` held low), ``make model``
+   * - F6
+     - low
+     - A rollback behind two misses and a load of a speculative word must take effect after that load has read, which the rule 'no older request in B1 or waiting for replay' did not state for a request waiting in the queue.
+     - A commit or rollback waits until every request ordered before it has left B2 (specification, Bank pipeline rules and Misses).
+     - ``+test=fill_cases`` (rollback behind a second miss and a load of a speculative word), ``+test=model_findings``
+   * - F7
+     - low
+     - The paragraph on a load to a set with both lines speculative conflicted with installs in arrival order when F1 returns first, and claimed that a later request to that line hits.
+     - F0 answers the load when it arrives, F1 is installed once it has arrived, and a later request to the answered line misses again.
+     - ``+test=fill_cases`` (load to a fully speculative set, second miss behind it, F1 first)
+   * - F8
+     - low
+     - The specification's list of units, the integration notes, the open items and the README still described one fill line a bank and one id a bank, so the L2 would be sized for four ids, not eight.
+     - Updated with the change. The L2 arbiter tracks eight ids and holds a bank's misses while its writeback is in the top.
+     - the documents of the change
+   * - F9
+     - low
+     - The write-buffer rule lost 'or writes a fill', the interface's latency sentence left out two conditions of a second miss, and ``rst_n`` was said to reset the L2, which is the L2's own duty.
+     - Each victim read and install waits for an empty write buffer. The interface sentence names every condition. The L2 is reset by the same ``rst_n`` (interface specification, L2 link rules).
+     - the documents of the change
+   * - F10
+     - low
+     - The change alters ports of both levels after the RTL freeze and the first sign-off.
+     - Its RTL commit names the reason (the requirements' two-line fill buffer, rows F1 to F9), and the RTL is frozen again at its commit (specification, RTL freeze).
+     - the commit history

@@ -77,7 +77,7 @@ Top units
    * - return crossbar
      - takes bank responses to the two load return queues
    * - L2 arbiter
-     - sends misses, routes fills by id, arbitrates writebacks onto the one 256-bit link
+     - sends misses, tracks the eight ids (two fill lines a bank), routes fills by id, arbitrates writebacks onto the one 256-bit link and holds a bank's misses while its writeback is in the top
    * - AHB-Lite registers
      - configuration, status and table commands, crossing into ``clk`` by handshake
    * - power sequencer
@@ -131,32 +131,34 @@ B2 must use the select and speculative state as it stands after every request an
 
 The write buffer has two entries, each holding a merged word with its way, copy and word address. A merge into a word that is already buffered updates that entry. An entry is written to its macro at the first edge at which that macro is neither read nor written, oldest first, one entry a macro at each edge. Loads and merges take a buffered word from the buffer. An access stalls in B1 only when it finds both entries full. A stall reads no macro, so at least one entry drains at that edge, and no access waits more than two cycles.
 
-A commit or rollback takes effect at the end of the first cycle in which it is held in the bank and no request older than it is in B1 or waits for replay. It is ordered after the request in B2 and ahead of the request in B1. The top sends a commit or rollback only when every older store has its verdict, so a region command never meets an older store in the bank.
+A commit or rollback takes effect at the end of the first cycle in which it is held in the bank and no request older than it is in B1, waits in the queue or waits for replay. It is ordered after the request in B2 and ahead of the request in B1. The top sends a commit or rollback only when every older store has its verdict, so a region command never meets an older store in the bank.
 
 A line's dirty bit is set by the commit that makes one of its words committed. A rollback leaves the dirty bit as it was.
 
 Misses
 ~~~~~~
 
-A bank has two fill lines, F0 and F1, and each serves a miss of its own, so a bank may have two misses outstanding to the L2. The L2 request's id names the bank and the fill line (the interface specification, L2 link). Hits do not continue under a miss: while a bank serves its misses no new request enters B1, and every request still completes in acceptance order.
+A bank has two fill lines, F0 and F1, and each serves a miss of its own, so a bank may have two misses outstanding to the L2. The L2 request's id names the bank and the fill line (the interface specification, L2 link). Hits do not continue under a miss: from the first miss until both misses are over no new request enters B1, and every request completes in acceptance order.
 
-The first miss. A miss in B2 stalls the bank. The victim is an invalid way if there is one, else the least recently used way that is not speculative. The bank waits until the write buffer is empty and the request's line is not held in the writeback buffer, sends the request for F0, and reads a dirty victim, a word a cycle, from its select copies into the writeback buffer.
+The first miss. A miss in B2 stalls the bank. The victim is an invalid way if there is one, else the least recently used way that is not speculative. The bank raises the request for F0 once the write buffer is empty, the request's line is not held in the writeback buffer and, with a dirty victim, the staged line of the writeback buffer is free. It then reads a dirty victim, a word a cycle, from its select copies into the staged line.
 
-The second miss. Once the first request has been sent and its victim read, the miss unit looks up the request at the head of the bank's queue, which is the next request in acceptance order: it reads both tags of that request's set in one cycle and compares them in the next (the probe). If the request misses, it becomes the second miss and its request is sent for F1 without waiting for the first fill, provided that
+The second miss. Once the first request is raised and its victim read, the miss unit looks up the request at the head of the bank's queue, which is the next request in acceptance order. It reads both tags of that request's set in one cycle and compares them in the next (the probe). The probe is made once, and an empty queue at that time means no second miss. The request becomes the second miss when, in the compare cycle, it misses and
 
 * its set differs from the first miss's set,
 * its set has a way that may be a victim, so that the second miss allocates a line, and
 * no commit or rollback is held in the bank.
 
-The second miss chooses its victim by the same rule, waits like the first for its line to leave the writeback buffer, and with a dirty victim also waits for room in the writeback buffer before it reads the victim. A request at the head that hits, misses to the first miss's set, misses to a set whose two lines are speculative, or meets a held commit or rollback, is not a second miss: it waits in the queue and runs after the first miss, as any request behind a miss does. A load or store to a line whose fill is in flight is therefore never a second miss; it waits, and hits once the fill is installed.
+A second miss is never cancelled once the compare has made it. It chooses its victim by the same rule, and raises its request for F1 once the first request has been transferred, its own line is not held in the writeback buffer and, with a dirty victim, the staged line is free; it then reads its victim like the first. Any other request at the head (one that hits, misses in the first miss's set, misses in a set whose two lines are speculative, or meets a held commit or rollback) waits in the queue and runs once both misses are over. A request to a line whose fill is in flight lies in the first miss's set, so it waits and then hits.
 
-Fills. The L2 returns the two fills in either order. Each fill is held in its fill line until it is installed, a word a cycle, into the victim's select copies with its tag, and the installs are made one after the other in the order in which the fills arrived. When every outstanding fill is installed, the first miss's request is replayed from B2, ahead of any new request, and the queue then goes on with the second miss's request, which now hits. The probe, the second miss's wait and its victim read delay the first install by up to eight cycles when the first fill comes back sooner than that.
+Fills. The L2 returns the two fills in either order. Each fill is held in its fill line until it is installed, a word a cycle, into the victim's select copies with its tag. A fill that has arrived is installed ahead of a second miss that still waits to raise its request, and two fills are installed in the order in which they arrived. Installs and victim reads take the data macros one at a time, and each waits for an empty write buffer. The first install is therefore delayed, beyond the fill's arrival, by at most the probe and one victim read of the second miss.
 
-Ordering. No speculative data reaches the L2, because a victim is never speculative and is read from its select copies. A speculative line is never evicted. A miss, first or second, to a line held in the writeback buffer waits until the L2 has accepted it, and the L2 orders an accepted writeback before any later request for the same line (the interface specification, L2 link rules). A commit or rollback held in the bank waits until both misses are over, by the rule of the bank pipeline, and keeps a second miss from starting. The sleep flush starts only when the bank is quiet, so never with a fill outstanding. ``rst_n`` drops both fill lines and the writeback buffer, and resets the L2's end of the link with them.
+Replay. As soon as F0 is installed, the first miss's request is replayed from B2, ahead of any request in the queue, and hits. The second miss's request stays at the head of the queue until F1 is installed, and then runs from the queue and hits. The first request thus waits only for its own fill. A store replayed in this way can leave an entry in the write buffer, which F1's install then waits for.
 
-The writeback buffer holds two lines, a staged line in which a victim is assembled and an output line that waits for the L2. With two dirty victims, the first victim's line moves on to the output line and the second victim is read into the staged line.
+A load miss to a set whose two lines are both speculative is sent for F0 like any miss, and F0 answers the load when it arrives, without allocating a line. A second miss behind it is installed once F1 has arrived, and its request then runs from the queue. A later request to the answered load's line misses again. A store miss to such a set is dropped and reported as overflow, and the bank goes on. No request is sent for it, so no second miss starts behind it.
 
-A store miss to a set whose two lines are both speculative is dropped and reported as overflow, and the bank goes on; no request is sent, so no second miss starts behind it. A load miss to such a set is sent to the L2 and answered from F0 without allocating a line. A second miss can start behind it, and is installed and replayed as above once the load has been answered.
+The writeback buffer holds two lines, a staged line in which a victim is assembled and an output line that waits for the L2. The staged line moves on to the output line once that is free. A writeback stays in the bank until the top's L2 arbiter takes it, and the arbiter holds every miss of that bank until the L2 has accepted the line, so that no request for the line can overtake its writeback on the link.
+
+Ordering. No speculative data reaches the L2, because a victim is never speculative and is read from its select copies. A speculative line is never evicted. A miss, first or second, to a line held in the writeback buffer waits until it has left the bank, and the arbiter's hold and the L2's own rule (the interface specification, L2 link rules) order the writeback ahead of the request. A commit or rollback waits in the bank until every request ordered before it has left B2, so a command held during the misses waits for both and keeps a second miss from starting. The top sends a commit or rollback only once every older store has its verdict, so a held command stands only behind loads. The sleep flush starts only when the bank's queue and B2 are empty, so never with a fill outstanding. ``rst_n`` clears both fill lines and the writeback buffer, and the L2's end of the link must be reset by the same ``rst_n`` (the interface specification, L2 link rules).
 
 Region controller
 ~~~~~~~~~~~~~~~~~
@@ -476,7 +478,7 @@ These were decided while writing the models:
 
 * For the power sequencer a region is open from its first store to the edge that accepts its commit or rollback, as it is for the region controller.
 * A store's verdict is predicted at acceptance. It overflows exactly when its line holds no word of the region and two other lines of its set do, and the bank must agree with that prediction.
-* A fill answers a load to a fully speculative set from the fill buffer and writes nothing, so no line is evicted for it.
+* A fill answers a load to a fully speculative set from its fill line and writes nothing, so no line is evicted for it.
 * Write-buffer entries of one word coalesce, and an entry of a rolled-back store that drains later writes only a copy that holds nothing of use.
 * The bank takes commit and rollback in order with its requests, not at a fixed latency, so ``ret_done`` can come later than 4 cycles when a miss is in progress. The bound of 4 cycles applies without conflict.
 
