@@ -116,6 +116,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # and capture, where the tester holds it for one whole hclk period before the
 # capture edge. Its paths from the clk-timed port into chain 2's hclk flops
 # are therefore bounded to one hclk period, which takes precedence over the
-# clk to hclk bound above, and hold is not timed across the clocks.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]
+# clk to hclk bound above, and hold is not timed across the clocks. Scan flops
+# are swapped in at the floorplan, so before that scan_en reaches no hclk flop
+# and the bound is left out, since it would match no path.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
+  set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]
+}
