@@ -141,9 +141,9 @@ ci-equivalence: bank-equivalence
 
 # early sign-off of both levels' constraints
 # CI builds no bank views, so the top's early run has the banks as black boxes
-# and leaves its exceptions unmatched as a note. In a checkout that holds the
-# bank's views it judges them, and the scan-enable bound into the hclk flops
-# fails there, because no scan flop is in the netlist before layout.
+# and leaves their exceptions unmatched as a note; in a checkout that holds the
+# views it judges them. The scan-enable bound into the hclk flops is set only
+# once scan flops are in the netlist, so both give the same verdict.
 CI_TOP_NETLIST := build/synth/ssc_top_early/ssc_top.v
 ci-early: bank-place $(CI_TOP_NETLIST)
 	signoff run signoff/ssc_bank.toml -j $(NUM_CORES) --early $(BANK_RESULTS)/3_place.def --out build/ssc_bank/early
