@@ -37,6 +37,8 @@ include tools/tools.mk
 -include tb/rules.mk
 -include checks/rules.mk
 include mk/signoff.mk
+-include checks/exit.mk
+-include checks/handoff.mk
 
 synth: $(BANK_NETLIST) $(TOP_NETLIST)
 

@@ -1,28 +1,84 @@
 Kirkenes-SSC integration notes
 ==============================
 
-Kirkenes-SSC is delivered as one hard block, ``ssc_top``, with the four banks placed inside it on their own supply ``VDD_SC``. The chip places one block for each of its eight cores, between the core's load-store and retire units on the north side and its L2 on the south side. The block is 586 x 125 um. Its ports and their behaviour are fixed in the interface specification, and its internal design in the specification. This note lists what the chip must provide and what it receives.
+Kirkenes-SSC is delivered as one hard block, ``ssc_top``, with the four banks placed inside it on their own supply ``VDD_SC``. The chip places one block for each of its eight cores, between the core's load-store and retire units on the north side and its L2 on the south side. The block is 586 x 129.86 um. Its ports and their behaviour are fixed in the interface specification, and its internal design in the specification. These notes give what the chip must provide and what it receives.
 
-L2 link
--------
+Hand-off
+--------
 
-The L2 sees one request channel, one fill channel and one writeback channel, each with valid and ready. Apart from the rules below, the L2 may serve the three channels in any order.
+``make handoff`` gathers the views of both levels into one folder (``build/handoff`` unless ``HANDOFF`` names another). Every file comes from the layouts that the last whole sign-off runs judged, or from those runs, and the target fails when a file is missing, when a layout or view is not the one that sign-off judged, or when either run did not end in SIGNOFF PASS. The list ``MANIFEST`` names the commit, whether the work tree was clean, each sign-off run with its verdict and the checksum of its report, and for every file its checksum and its source.
 
 .. list-table::
    :header-rows: 1
 
-   * - rule
-     - reason
-   * - The L2 returns exactly one fill for each request, with the request's ``l2_req_id``. Fills of different ids may return in any order.
-     - The block keeps at most one request outstanding for each id (one for each bank) and matches the fill by id alone. A fill with no request outstanding for its id is a protocol error.
-   * - The L2 orders a writeback that it has accepted ahead of every later request for the same line, and answers that request with the written data.
-     - A bank sends a miss for a line only after the L2 has accepted the line's writeback. If the L2 then returned its older copy, committed stores would be lost (review row R4).
-   * - ``rst_n`` resets the L2's end of the link as well. Every request that the L2 has taken from this block and not yet answered is dropped, and no fill of such a request reaches the block after ``rst_n`` rises.
-     - The block drops every ``valid`` of the link and forgets its outstanding requests while ``rst_n`` is low. A late fill would be installed under the line of the first miss after reset (review row R5).
-   * - A writeback that the L2 has accepted is kept and written, also across ``rst_n``.
-     - Writebacks carry only committed data.
+   * - view
+     - ``ssc_top``
+     - ``ssc_bank``
+   * - layout
+     - ``ssc_top.gds``, the four banks merged, pins on drawn metal
+     - ``ssc_bank.gds``
+   * - abstract
+     - ``ssc_top.lef``
+     - ``ssc_bank.lef``
+   * - timing
+     - ``ssc_top_SS.lib``, ``ssc_top_TT.lib``, ``ssc_top_FF.lib``, with ``ssc_top_<corner>.budgets.tsv``
+     - ``ssc_bank_SS.lib``, ``ssc_bank_TT.lib``, ``ssc_bank_FF.lib``
+   * - netlist
+     - ``ssc_top.v``, and ``ssc_top.pg.v`` with supply pins
+     - ``ssc_bank.v``, ``ssc_bank.pg.v``
+   * - parasitics
+     - ``ssc_top.spef``
+     - ``ssc_bank.spef``
+   * - constraints
+     - ``ssc_top_func.sdc``, ``ssc_top_shift.sdc``, and ``sdc/ssc_top_<mode>_<corner>.sdc``
+     - the same for ``ssc_bank``
+   * - power intent
+     - ``ssc_top.upf``
+     - ``ssc_bank.upf``
+   * - bumps
+     - ``bumps.csv``
+     -
+   * - sign-off reports
+     - ``reports/ssc_top``
+     - ``reports/ssc_bank``
 
-The region model reports a stale fill when the L2 breaks the ordering rule, and a fill without a request when ``rst_n`` leaves the L2's end of the link running.
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Sign-off extracts the parasitics once, since the kit has one set of RC rules, and times that extraction at all three corners, so each level has one SPEF. The SDC of each mode is the file that sign-off read, and ``sdc/`` holds the constraints as sign-off's timer held them at each corner, with the reference registers of the port budgets resolved. The netlists are those that sign-off wrote from the judged layout. The reports hold each run's ``report.json``, a summary of its timing, clock, IR and power checks, the setup and hold paths of each mode and corner, the IR logs of each rail and the power of each instance.
+
+Each timing view of the top is written in a session of its own from sign-off's parasitics and the SDC that sign-off read, and without a port driver. The session then sets sign-off's driver on every input and records its figures and the arrivals at the reference registers of the port budgets in ``ssc_top_<corner>.budgets.tsv``. The bank's views are those that the top's sign-off read.
+
+``make check-views`` reads the views back from the hand-off. It compares the ports, directions, layers and clock pins of each abstract and timing view with the routed layout. It times a core netlist that holds the top alone, through the top's abstract and views, and holds the worst setup and hold of the port paths at each corner within 8 ps of sign-off's. It also times the top's netlist with the banks' abstract and views and holds the result against the flat timing of both netlists. ``make check-views-bad`` shows that the check fails on a view with a port missing and on swapped corners.
+
+Pins
+----
+
+The signal pins lie on three edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - pins
+   * - ``st0_``, ``st1_``, ``ld0_``, ``ld1_``, ``ret_``
+     - north
+     - M7
+     - 502
+   * - ``l2_``, ``clk``
+     - south, under the centre of the partition row
+     - M7
+     - 593
+   * - ``ahb_``, ``hclk``, ``hrst_n``, ``rst_n``, ``pwr_``, ``scan_``
+     - west
+     - M6
+     - 117
+
+``clk`` is on the south edge at x 317.90 um and ``hclk`` on the west edge. The supply pins are M9 straps, ``VDD`` over the south band (y up to 43.55 um), ``VDD_SC`` over the partition row (y from 44.55 um) and ``VSS`` over both. The abstract marks ``clk`` and ``hclk`` as signal pins, and the timing views mark them as clocks.
+
+Bumps
+-----
+
+Bumps lie on a 40 um grid, in three rows at y 20, 60 and 100 um and in 14 columns from x 20 um. Bumps over the partition row (x from 52 um, y from 39.69 um) carry ``VDD_SC`` and ``VSS``, and all others ``VDD`` and ``VSS``. Power and ground alternate along each row and each column. This gives 13 ``VDD_SC``, 8 ``VDD`` and 21 ``VSS`` bumps, each 16 um across. The bump view ``bumps.csv`` gives each bump's net and centre, and is generated from the floorplan by ``make top-bumps``. Sign-off's IR analysis feeds each rail at these bumps with an ideal supply, so the package's own drop comes on top of the block's 1.51%.
 
 Clocks
 ------
@@ -35,53 +91,129 @@ Clocks
      - shift
      - setup uncertainty
      - hold uncertainty
-     - pin
    * - ``clk``
      - 800 MHz
      - 100 MHz
      - 35 ps
      - 8 ps
-     - south edge, under the centre of the partition row
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``
      - 100 MHz
      - 75 ps
      - 8 ps
-     - west edge
 
-The uncertainties hold jitter and margin. The port budgets are the specification's, as input and output delays against the block's clock pin.
+The uncertainties hold jitter and margin. The views carry no derate, and sign-off derates every cell and net by 5% early and late, the views of the banks included. The core must time the block's views with the same derates.
+
+The insertion delays below are those of the timing views, and the budget references are the clock arrivals at the register from which the port budgets count (next section). Both are counted from the block's clock pin and given for the edge that sign-off's driver (``BUFx2_ASAP7_75t_R``) gives the pin. The views give the insertion delay of any other edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - pin slew (ps)
+     - insertion, shortest (ps)
+     - insertion, longest (ps)
+     - budget reference, early (ps)
+     - budget reference, late (ps)
+   * - SS
+     - ``clk``
+     - 63.4
+     - 418.1
+     - 485.1
+     - 431.5
+     - 493.5
+   * - SS
+     - ``hclk``
+     - 15.9
+     - 126.3
+     - 135.0
+     - 120.4
+     - 140.4
+   * - TT
+     - ``clk``
+     - 40.2
+     - 294.9
+     - 352.0
+     - 312.6
+     - 356.3
+   * - TT
+     - ``hclk``
+     - 10.4
+     - 89.6
+     - 96.7
+     - 86.2
+     - 100.4
+   * - FF
+     - ``clk``
+     - 28.4
+     - 222.0
+     - 278.1
+     - 242.8
+     - 277.2
+   * - FF
+     - ``hclk``
+     - 7.6
+     - 68.5
+     - 75.1
+     - 66.8
+     - 77.5
+
+The shortest and longest insertion delays are the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` of the pin. They run to every sink of the clock, the protection tables' SRAMs and the banks' clock pins included, without derates.
+
+Port budgets
+------------
+
+Each port's budget is an input or output delay against the clock arrival at the top's register nearest the mean arrival of its clock. Minimum delays count from that register's early arrival and maximum delays from its late one, which are the budget references above.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - input and output delay
+     - maximum input and output delay
+     - minimum input and output delay
    * - ``st0_``, ``st1_``, ``ld0_``, ``ld1_``, ``ret_``
      - ``clk``
      - 500 ps
+     - 0 ps
    * - ``l2_``
      - ``clk``
      - 560 ps
+     - 0 ps
    * - ``ahb_``
      - ``hclk``
      - 1,250 ps
+     - 0 ps
    * - ``pwr_sleep_req``, ``pwr_sleep_ack``
      - ``clk``
      - 500 ps
-   * - ``scan_``
-     - both
-     - 250 ps, in ``shift``
+     - 0 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``clk``, ``hclk`` for chain 2
+     - 250 ps
+     - 0 ps
 
-``rst_n``, ``hrst_n`` and ``pwr_sc_good`` are asynchronous inputs, and ``pwr_sc_on`` is sampled by the regulator without a clock. These four are timed with a maximum delay of one ``clk`` period. The constraints are ``constraints/ssc_top_func.sdc`` and ``constraints/ssc_top_shift.sdc``.
+Sign-off drives every input with ``BUFx2_ASAP7_75t_R`` and loads every output with 5 fF. The core must drive each input at least as strongly, within the maximum input delay, and load each output with at most 5 fF.
 
-Resets
-------
+Hold at the inputs needs a minimum input delay of 0 ps against the early budget reference, with any driver. An input that changes no earlier than that arrival meets hold at every corner even with an ideal edge. The tightest input is ``scan_in[2]`` at FF, with 9.5 ps to spare on an ideal edge and 13.9 ps behind ``BUFx2_ASAP7_75t_R``. Any earlier change needs the core's own check against the views' hold arcs.
+
+``rst_n``, ``hrst_n`` and ``pwr_sc_good`` are asynchronous inputs, and ``pwr_sc_on`` is sampled by the regulator without a clock. Inside the block each is bounded to one ``clk`` period, and so is ``scan_en`` into the ``hclk`` flops. Such a bound counts from or to a register without its clock latency, which a timing view cannot express, so the core must not time these ports as synchronous.
+
+Resets and power-up
+-------------------
 
 ``rst_n`` and ``hrst_n`` may be asserted at any time, together or alone, and are released synchronously inside the block. Hold each one low for at least four cycles of its own clock with the clock running, so that the synchronizers and the bank resets act. The block raises no ``ready`` while the logic behind the port is in reset, and the first access may be made in the first cycle in which ``ready`` is high. What each reset alone does is given in the interface specification, Resets. Note that ``rst_n`` alone discards dirty lines without writeback, so software must treat the cache contents as lost.
 
-Power sequencing
-----------------
+The block powers up in this order:
+
+1. ``VDD`` comes up with ``rst_n`` and ``hrst_n`` low. ``VDD_SC`` may still be off.
+2. ``clk`` and ``hclk`` run. After four ``clk`` cycles of ``rst_n`` low, the block holds ``pwr_sc_on`` high, the bank outputs clamped and the banks in reset. Before that ``pwr_sc_on`` is unknown, and the regulator must not act on it.
+3. The regulator brings ``VDD_SC`` into range and then raises ``pwr_sc_good``.
+4. ``rst_n`` and ``hrst_n`` rise, in either order and before or after ``pwr_sc_good``. The ``clk`` side waits for ``pwr_sc_good``, then releases the banks' resets and clamps and opens its ports.
+
+Sleep and the regulator
+-----------------------
 
 ``VDD`` must be on whenever the block is used. ``VDD_SC`` is switched by the package regulator on the block's request.
 
@@ -96,25 +228,41 @@ Power sequencing
      - a level synchronous to ``clk``. It is raised when the core goes to sleep and held until ``pwr_sleep_ack`` rises, and lowered to wake.
    * - ``pwr_sleep_ack``
      - from the block
-     - high while the banks are flushed, clamped and off
+     - high while the banks are flushed, clamped and off, until the ports open again after wake
    * - ``pwr_sc_on``
      - to the regulator
      - ``VDD_SC`` must be kept on while this is high. When it falls the regulator may switch ``VDD_SC`` off.
    * - ``pwr_sc_good``
      - to the block
-     - high only while ``VDD_SC`` is within its range, after ``pwr_sc_on`` has risen
+     - high only while ``VDD_SC`` is within its range, after ``pwr_sc_on`` has risen. It may change at any time, since it passes a two-flop synchronizer on ``clk``.
 
-Sleep starts only once the open region has ended, so the retire unit must be able to end the region it is in after ``pwr_sleep_req`` rises. The block then flushes every dirty line to the L2, clamps the bank outputs, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. On wake it raises ``pwr_sc_on``, waits for ``pwr_sc_good``, and releases the banks. The cache is empty after wake, and the protection table and ``PROT_EN`` are kept.
+Sleep starts only once the open region has ended, so the retire unit must be able to end the region it is in after ``pwr_sleep_req`` rises. The block then flushes every dirty line to the L2, clamps the bank outputs, resets and gates the banks, lowers ``pwr_sc_on`` and, one cycle later, raises ``pwr_sleep_ack``. Once the flush has started, a fall of ``pwr_sleep_req`` does not abort it, and the block completes the sleep and then wakes. On wake it raises ``pwr_sc_on``, waits for ``pwr_sc_good``, and releases the banks. The block sets no time limit on the regulator in either direction. The cache is empty after wake, and the protection table and ``PROT_EN`` are kept.
 
-Bumps
------
+L2 link
+-------
 
-Bumps lie on a 40 um grid, in three rows at y 20, 60 and 100 um and in 14 columns from x 20 um. Bumps over the partition row (x from 52 um, y from 39.69 um) carry ``VDD_SC`` and ``VSS``. All other bumps carry ``VDD`` and ``VSS``. Power and ground alternate along each row and each column. This gives 13 ``VDD_SC``, 8 ``VDD`` and 21 ``VSS`` bumps, each 16 um across. The bump view is ``flow/ssc_top/bumps.csv``, generated from the floorplan by ``make top-bumps``.
+The L2 sees one request channel, one fill channel and one writeback channel, each with valid and ready. Apart from the rules below, the L2 may serve the three channels in any order. The rules are those of the interface specification, L2 link rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - reason
+   * - The L2 returns exactly one fill for each request, with the request's ``l2_req_id``. Fills of different ids may return in any order, the two fills of one bank included.
+     - ``l2_req_id`` names the bank in bits [2:1] and its fill line in bit 0. The block keeps at most one request outstanding for each id, so at most two for each bank, and matches the fill by id alone. A fill with no request outstanding for its id is a protocol error.
+   * - The L2 orders a writeback that it has accepted ahead of every later request for the same line, and answers that request with the written data.
+     - A bank sends a miss for a line only after the L2 has accepted the line's writeback. If the L2 then returned its older copy, committed stores would be lost (the design review, row R4).
+   * - ``rst_n`` resets the L2's end of the link as well. Every request that the L2 has taken from this block and not yet answered is dropped, and no fill of such a request reaches the block after ``rst_n`` rises.
+     - The block drops every ``valid`` of the link and forgets its outstanding requests while ``rst_n`` is low. A late fill would be installed under the line of a miss after reset (the design review, row R5).
+   * - A writeback that the L2 has accepted is kept and written, also across ``rst_n``.
+     - Writebacks carry only committed data.
+
+The region model reports a stale fill when the L2 breaks the ordering rule, and a fill without a request when ``rst_n`` leaves the L2's end of the link running.
 
 Scan
 ----
 
-Scan is full scan with muxed scan flops. ``scan_mode`` high holds the clamps open, keeps ``pwr_sc_on`` high and enables the bank clock gates, so ``VDD_SC`` must be on for every scan test. ``scan_en`` selects shift.
+Scan is full scan with muxed scan flops. ``scan_mode`` high holds the clamps open, keeps ``pwr_sc_on`` high and enables the bank clock gates, so ``VDD_SC`` must be on for every scan test. ``scan_en`` selects shift. Each chain stays inside one level, one clock and one rail.
 
 .. list-table::
    :header-rows: 1
@@ -122,45 +270,58 @@ Scan is full scan with muxed scan flops. ``scan_mode`` high holds the clamps ope
    * - chain
      - level
      - clock
-     - length (flops)
+     - rail
+     - flops
+     - ``scan_out`` against ``scan_in``
    * - 0, 1
      - top
      - ``clk``
-     - set by the top's stitch
+     - ``VDD``
+     - 1,929 each
+     - inverted
    * - 2
      - top
      - ``hclk``
-     - set by the top's stitch
-   * - 3 + 2b, 4 + 2b
+     - ``VDD``
+     - 270
+     - not inverted
+   * - 3 + 2b
      - bank b (0 to 3)
      - ``clk`` through the bank's clock gate
-     - 1,588 each at the last bank placement
+     - ``VDD_SC``
+     - 1,653
+     - inverted
+   * - 4 + 2b
+     - bank b (0 to 3)
+     - ``clk`` through the bank's clock gate
+     - ``VDD_SC``
+     - 1,654
+     - not inverted
 
-Each chain stays inside one level and one clock. The bank chains leave the banks through their clamps.
+The bank chains leave the banks through their clamps. Each chain ends on a register that reset sets, so ``scan_out`` is known once reset has acted.
 
-Hand-off views
---------------
+Power intent
+------------
+
+``ssc_top.upf`` defines ``PD_TOP`` on ``VDD`` and ``PD_BANK`` on ``VDD_SC`` for ``u_bank0`` to ``u_bank3``, with the power states RUN (both rails on) and SLEEP (``VDD_SC`` off). The isolation of each bank's outputs is the row of AND gates of its clamp, placed in the top on ``VDD`` and controlled by that bank's copy of ``iso_n``, so no isolation cell is inserted. Both rails run at the same voltage, so there are no level shifters. ``ssc_bank.upf`` puts the whole bank in ``PD_BANK``.
+
+Known limits
+------------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - the block with the four banks merged, pins on drawn metal
-   * - LEF
-     - abstract of ``ssc_top`` with pins on M7 and M6 and the supply pins
-   * - Liberty
-     - timing models at the slow (SS, 0.63 V, 100 C), typical and fast corners, each written in a session of its own from the functional SDC without the port driver
-   * - netlist
-     - routed Verilog netlist of the top and of the bank
-   * - SPEF
-     - extracted parasitics of the top and of the bank
-   * - SDC
-     - ``constraints/ssc_top_func.sdc`` and ``constraints/ssc_top_shift.sdc``
-   * - UPF
-     - ``power/ssc_top.upf`` with ``PD_TOP`` on ``VDD``, ``PD_BANK`` on ``VDD_SC`` and the clamps named as its isolation
-   * - bump view
-     - ``flow/ssc_top/bumps.csv``
-
-``make bank-handoff`` writes the bank's GDS, netlist, SPEF, LEF, SDC and its slow, typical and fast Liberty, and ``make top-handoff`` writes the same views of the routed top. ``make handoff`` gathers both levels' views with the constraints, UPF, bump view and sign-off reports into ``build/handoff`` with a checksum list. The top's timing views carry no input driver, so the core's own drivers set the input edges; with ideal edges their own sessions show hold misses of up to 6.6 ps at SS on input paths, which the sign-off's driver removes.
+   * - limit
+     - effect for the chip
+   * - The views are of the layout before the change to two fill lines a bank, whose ``l2_req_id`` and ``l2_fill_id`` are 2 bits wide and name the bank alone.
+     - The interface specification's 3-bit ids come with the next layout of both levels. The L2 must keep the rules above for 3-bit ids.
+   * - The timing views are of the functional mode.
+     - Shift timing is covered by sign-off's reports only.
+   * - The views are written by the layout tool's timer, which computed one buffer on the ``ret_done`` path 6.3 ps faster than sign-off's timer at SS.
+     - The worst output setup reads 5.7 ps better through the SS view than in sign-off. The read-back holds every port path within 8 ps of sign-off.
+   * - The clock skew between the top's registers and the banks' port registers is 47.9 ps at SS, against the specification's 30 ps.
+     - None at the block's pins. It is an open item of the project.
+   * - The protection tables' SRAMs have a typical view only.
+     - Their paths and their power are estimates, derated by 10%.
+   * - The banks' timing views are written from the layout flow's parasitics.
+     - Paths out of a bank read about 10 ps worse through its views than flat at SS. Only the top's views serve the chip.

@@ -57,46 +57,39 @@ signoff-checks:
 	done; \
 	test $$failed -eq 0
 
-# hand-off views of both levels
-HANDOFF := build/handoff
-HANDOFF_BANK = build/ssc_bank/views/ssc_bank.gds build/ssc_bank/views/ssc_bank.lef \
-  build/ssc_bank/views/ssc_bank_slow.lib build/ssc_bank/views/ssc_bank_typical.lib build/ssc_bank/views/ssc_bank_fast.lib \
-  build/ssc_bank/views/ssc_bank.v build/ssc_bank/views/ssc_bank.spef build/ssc_bank/views/ssc_bank.sdc \
-  constraints/ssc_bank_func.sdc constraints/ssc_bank_shift.sdc power/ssc_bank.upf
-HANDOFF_TOP_VIEWS ?= build/ssc_top/views
-HANDOFF_TOP = $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_VIEWS)/ssc_top.lef \
-  $(HANDOFF_TOP_VIEWS)/ssc_top_slow.lib $(HANDOFF_TOP_VIEWS)/ssc_top_typical.lib $(HANDOFF_TOP_VIEWS)/ssc_top_fast.lib \
-  $(HANDOFF_TOP_VIEWS)/ssc_top.sdc \
-  $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-  constraints/ssc_top_func.sdc constraints/ssc_top_shift.sdc power/ssc_top.upf $(TOP_BUMPS)
-
-# The flow's final files are renamed after their level. Sign-off's figures,
-# its worst timing paths and its IR logs are added where a whole run of the
-# level exists, and so are the logs of the cross-level checks.
-handoff_name = $(subst 6_final,$(1),$(notdir $(2)))
+# hand-off of both levels
+# Everything comes from the layouts that the last whole sign-off runs judged,
+# and from those runs. The top's views are written again under sign-off's
+# conditions, from its parasitics and the SDC that it read, so the hand-off
+# needs both runs to have passed.
+HANDOFF ?= build/handoff
+HANDOFF_TOP_VIEWS ?= build/handoff_views
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_LOGS)/ssc_top
+HANDOFF_BANK_SIGNOFF ?= $(SIGNOFF_LOGS)/ssc_bank
+HANDOFF_TOP_LAYOUT ?= $(TOP_RESULTS)/6_final
+HANDOFF_BANK_LAYOUT ?= $(BANK_RESULTS)/6_final
+HANDOFF_BANK_VIEWS ?= build/ssc_bank/views
+HANDOFF_GATHER := python3 checks/handoff_gather.py
 
 handoff:
-	@missing=0; \
-	for file in $(HANDOFF_BANK) $(HANDOFF_TOP); do \
-	  test -s $$file || { echo "handoff: $$file is missing"; missing=1; }; \
-	done; \
-	test $$missing -eq 0
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ssc_bank $(HANDOFF)/ssc_top $(HANDOFF)/reports
-	cp $(HANDOFF_BANK) $(HANDOFF)/ssc_bank/
-	@$(foreach file,$(HANDOFF_TOP),cp $(file) $(HANDOFF)/ssc_top/$(call handoff_name,ssc_top,$(file));)
-	@for level in $(SIGNOFF_LEVELS); do \
-	  if [ -s $(SIGNOFF_LOGS)/$$level/report.json ]; then \
-	    mkdir -p $(HANDOFF)/reports/$$level; \
-	    cp $(SIGNOFF_LOGS)/$$level/report.json $(HANDOFF)/reports/$$level/; \
-	    grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log 2>/dev/null | tail -1 > $(HANDOFF)/reports/$$level/verdict.txt; \
-	    (cd $(SIGNOFF_LOGS)/$$level && find timing ir -name setup.rpt -o -name hold.rpt -o -name "*.log" 2>/dev/null \
-	      | xargs -r cp --parents -t $(CURDIR)/$(HANDOFF)/reports/$$level); \
-	  else echo "handoff: no whole sign-off run of $$level in $(SIGNOFF_LOGS)/$$level, so no report is handed over"; fi; \
-	done
-	@for check in flat clocks supply channels; do \
-	  if [ -s $(CHECKS_DIR)/$$check/check.log ]; then \
-	    mkdir -p $(HANDOFF)/reports/checks; cp $(CHECKS_DIR)/$$check/check.log $(HANDOFF)/reports/checks/$$check.log; \
-	  else echo "handoff: the check's log $(CHECKS_DIR)/$$check/check.log is missing, so it is not handed over"; fi; \
-	done
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
-	@echo "handoff: $$(grep -c . $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
+	rm -rf $(HANDOFF) $(HANDOFF_TOP_VIEWS)
+	$(HANDOFF_GATHER) level --out $(HANDOFF) --name ssc_bank --signoff $(HANDOFF_BANK_SIGNOFF) \
+	  --also $(HANDOFF_TOP_SIGNOFF) --layout $(HANDOFF_BANK_LAYOUT).def --gds $(HANDOFF_BANK_VIEWS)/ssc_bank.gds \
+	  --lef $(HANDOFF_BANK_VIEWS)/ssc_bank.lef --liberty SS=$(HANDOFF_BANK_VIEWS)/ssc_bank_slow.lib \
+	  TT=$(HANDOFF_BANK_VIEWS)/ssc_bank_typical.lib FF=$(HANDOFF_BANK_VIEWS)/ssc_bank_fast.lib \
+	  --sdc func=constraints/ssc_bank_func.sdc shift=constraints/ssc_bank_shift.sdc --upf power/ssc_bank.upf
+	$(HANDOFF_GATHER) level --out $(HANDOFF) --name ssc_top --signoff $(HANDOFF_TOP_SIGNOFF) \
+	  --layout $(HANDOFF_TOP_LAYOUT).def --gds $(HANDOFF_TOP_LAYOUT).gds \
+	  --sdc func=constraints/ssc_top_func.sdc shift=constraints/ssc_top_shift.sdc --upf power/ssc_top.upf --bumps $(TOP_BUMPS)
+	$(MAKE) --no-print-directory top-handoff TOP_VIEWS=$(HANDOFF_TOP_VIEWS) TOP_VIEW_DB=$(HANDOFF_TOP_LAYOUT).odb \
+	  TOP_VIEW_SDC=$(HANDOFF)/ssc_top/ssc_top_func.sdc TOP_VIEW_SPEF_SLOW=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
+	  TOP_VIEW_SPEF_TYPICAL=$(HANDOFF_TOP_SIGNOFF)/parasitics/TT.spef TOP_VIEW_SPEF_FAST=$(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef \
+	  TOP_BANK_LIB_SLOW=$(HANDOFF)/ssc_bank/ssc_bank_SS.lib TOP_BANK_LIB_TYPICAL=$(HANDOFF)/ssc_bank/ssc_bank_TT.lib \
+	  TOP_BANK_LIB_FAST=$(HANDOFF)/ssc_bank/ssc_bank_FF.lib
+	$(HANDOFF_GATHER) views --out $(HANDOFF) --name ssc_top --signoff $(HANDOFF_TOP_SIGNOFF) \
+	  --layout $(HANDOFF_TOP_LAYOUT).def --parasitics $(HANDOFF_TOP_SIGNOFF)/parasitics --lef $(HANDOFF_TOP_VIEWS)/ssc_top.lef \
+	  --liberty SS=$(HANDOFF_TOP_VIEWS)/ssc_top_slow.lib TT=$(HANDOFF_TOP_VIEWS)/ssc_top_typical.lib \
+	  FF=$(HANDOFF_TOP_VIEWS)/ssc_top_fast.lib --budgets SS=$(HANDOFF_TOP_VIEWS)/ssc_top_slow.budgets.tsv \
+	  TT=$(HANDOFF_TOP_VIEWS)/ssc_top_typical.budgets.tsv FF=$(HANDOFF_TOP_VIEWS)/ssc_top_fast.budgets.tsv
+	$(HANDOFF_GATHER) manifest --out $(HANDOFF) --signoff $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_BANK_SIGNOFF)
+	@sed -n '1,/^$$/p' $(HANDOFF)/MANIFEST

@@ -147,24 +147,36 @@ top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
 
 # hand-off views of the routed top
-# Each timing view is written in a session of its own, from the functional SDC
-# without the port driver, against the routed top's SPEF, with the banks' view
-# of the same corner.
-TOP_VIEWS := $(TOP_WORK)/views
+# Each timing view is written in a session of its own, with the banks' view of
+# the same corner. Sign-off's parasitics and the SDC that it read go in through
+# TOP_VIEW_SPEF_* and TOP_VIEW_SDC; the flow's own serve until sign-off has run.
+TOP_VIEWS ?= $(TOP_WORK)/views
 TOP_FINAL := $(TOP_RESULTS)/6_final
 TOP_BANK_LIB_TYPICAL ?= $(CURDIR)/build/ssc_bank/views/ssc_bank_typical.lib
-top_view = VIEW_CORNER=$(1) VIEW_LIBERTY='$(2) $(KIT_LIB)/fakeram_256x64.lib $(3)' VIEW_DB=$(TOP_FINAL).odb \
-  VIEW_SDC=constraints/ssc_top_func.sdc VIEW_SPEF=$(TOP_FINAL).spef VIEW_DIR=$(TOP_VIEWS) \
-  $(PNR_EXE) -exit flow/ssc_top/views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
+TOP_VIEW_DB ?= $(TOP_FINAL).odb
+TOP_VIEW_SDC ?= constraints/ssc_top_func.sdc
+TOP_VIEW_SPEF_SLOW ?= $(TOP_FINAL).spef
+TOP_VIEW_SPEF_TYPICAL ?= $(TOP_FINAL).spef
+TOP_VIEW_SPEF_FAST ?= $(TOP_FINAL).spef
+
+# sign-off's port driver, as cell/pin
+TOP_VIEW_DRIVER := $(shell sed -n 's/^driver = "\(.*\)"/\1/p' signoff/ssc_top.limits.toml | head -1)/Y
+
+top_view = VIEW_CORNER=$(1) VIEW_LIBERTY='$(2) $(KIT_LIB)/fakeram_256x64.lib $(3)' VIEW_DB=$(TOP_VIEW_DB) \
+  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(4) VIEW_DIR=$(TOP_VIEWS) VIEW_DRIVER=$(TOP_VIEW_DRIVER) \
+  $(PNR_EXE) -threads $(NUM_CORES) -exit flow/ssc_top/views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 \
+  || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
 
 .PHONY: top-handoff
 top-handoff:
-	@test -f $(TOP_FINAL).odb || { echo "top: no routed design; run make top-route first"; exit 1; }
+	@test -f $(TOP_VIEW_DB) || { echo "top: no routed design $(TOP_VIEW_DB); run make top-route first"; exit 1; }
+	@for file in $(TOP_VIEW_SDC) $(TOP_VIEW_SPEF_SLOW) $(TOP_VIEW_SPEF_TYPICAL) $(TOP_VIEW_SPEF_FAST) \
+	  $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_TYPICAL) $(TOP_BANK_LIB_FAST); do \
+	  test -s $$file || { echo "top: $$file is missing"; exit 1; }; \
+	done
 	@mkdir -p $(TOP_VIEWS)
-	$(call top_view,slow,$(KIT_SS_LIBERTY),$(TOP_BANK_LIB_SLOW))
-	$(call top_view,fast,$(KIT_FF_LIBERTY),$(TOP_BANK_LIB_FAST))
-	$(call top_view,typical,$(KIT_TT_LIBERTY),$(TOP_BANK_LIB_TYPICAL))
-	cp $(TOP_FINAL).v $(TOP_VIEWS)/ssc_top.v
-	cp $(TOP_FINAL).spef $(TOP_VIEWS)/ssc_top.spef
-	cp $(TOP_FINAL).gds $(TOP_VIEWS)/ssc_top.gds
-	@ls $(TOP_VIEWS)/ssc_top*
+	$(call top_view,slow,$(KIT_SS_LIBERTY),$(TOP_BANK_LIB_SLOW),$(TOP_VIEW_SPEF_SLOW))
+	$(call top_view,fast,$(KIT_FF_LIBERTY),$(TOP_BANK_LIB_FAST),$(TOP_VIEW_SPEF_FAST))
+	$(call top_view,typical,$(KIT_TT_LIBERTY),$(TOP_BANK_LIB_TYPICAL),$(TOP_VIEW_SPEF_TYPICAL))
+	@grep -H "^worst\|^port" $(TOP_VIEWS)/ssc_top_*.budgets.tsv
+	@ls $(TOP_VIEWS)/ssc_top.lef $(TOP_VIEWS)/ssc_top_*.lib

@@ -1,4 +1,3 @@
-# Hand-off views of the routed top, for the core that places it.
 # Timing views are written one corner a session: with several corners loaded
 # the fast view takes the slow clock-to-output and hides hold in the core.
 set corner $::env(VIEW_CORNER)
@@ -9,21 +8,64 @@ foreach liberty $::env(VIEW_LIBERTY) {
 }
 read_db $::env(VIEW_DB)
 
+# The SDC picks the register that each port budget counts from by its clock
+# arrival when it is read, so the extracted wires must be in before it, as in
+# sign-off. Read after the SDC, they left that register ahead of the mean
+# arrival, and every input path nearer to a hold miss by as much.
+read_spef $::env(VIEW_SPEF)
+
 # constraints without the port driver
-# The view's arcs would otherwise carry the driving cell's delay, which the
-# core adds again from its own drivers.
+# The model is written before any driver is set, because the model writer can
+# count the clock port's driving cell into every arc, which the core then adds
+# again from its own clock tree.
 set ::top_views 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+
+# The SDC asked for clock arrivals before its loads were set, and the timer
+# keeps each net's reduced model from then on until the SPEF is read again.
 read_spef $::env(VIEW_SPEF)
+
+write_timing_model -library_name ssc_top_$corner $out/ssc_top_$corner.lib
+
+# sign-off's driver on every input
+# Once the model is written, the session is timed as sign-off times the top,
+# so that its figures can be held against sign-off's and the read-back of the
+# view gets the arrivals that the port budgets count from.
+lassign [split $::env(VIEW_DRIVER) /] driver_cell driver_pin
+set_driving_cell -lib_cell $driver_cell -pin $driver_pin [all_inputs]
+set_cmd_units -time ps
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ssc_top_$corner $out/ssc_top_$corner.lib
 
-# abstract and constraints, once
+set table [open $out/ssc_top_$corner.budgets.tsv w]
+foreach {check side} {setup max hold min} {
+  puts $table [join [list worst $check [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]] \t]
+  foreach {direction ports} [list input [list -from [all_inputs]] output [list -to [all_outputs]]] {
+    set path [lindex [find_timing_paths {*}$ports -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    puts $table [join [list port $direction $check [format %.2f [get_property $path slack]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+  }
+}
+
+# registers that the port budgets count from
+write_sdc -no_timestamp $out/ssc_top_$corner.session.sdc
+set constraints [open $out/ssc_top_$corner.session.sdc]
+set seen {}
+foreach line [split [read $constraints] \n] {
+  if {![regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} continue
+  if {[dict exists $seen $clock]} continue
+  dict set seen $clock $pin
+  set reference [get_pins $pin]
+  puts $table [join [list reference $clock $pin [format %.2f [get_property $reference arrival_min_rise]] \
+    [format %.2f [get_property $reference arrival_max_rise]]] \t]
+}
+close $constraints
+close $table
+
+# abstract, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/ssc_top.lef
-  write_sdc -no_timestamp $out/ssc_top.sdc
 }
