@@ -358,7 +358,7 @@ Scan (``scan_``)
 Ordering
 --------
 
-A load hit returns 6 cycles after the edge that accepts it: ``ldN_rvalid`` is high in the sixth cycle after acceptance, with ``ldN_rready`` high. A store to the same word in an earlier cycle, and any other request to a different bank, is no conflict and adds no delay. A miss, a full return path, a held writeback and a busy bank are conflicts, and the load then returns later. A bank may have two misses outstanding to the L2, when the request behind a miss also misses, in another set that has a line to spare, and no commit or rollback waits in the bank. Each of the two then waits only for its own fill and the fills ahead of it in arrival order, and a bank still performs and answers its requests in acceptance order. A bank is busy for one cycle when both write-buffer entries wait for data macros that the next access reads and the store ahead of it adds a third word.
+A load hit returns 6 cycles after the edge that accepts it: ``ldN_rvalid`` is high in the sixth cycle after acceptance, with ``ldN_rready`` high. A store to the same word in an earlier cycle, and any other request to a different bank, is no conflict and adds no delay. A miss, a full return path, a held writeback and a busy bank are conflicts, and the load then returns later. A bank may have two misses outstanding to the L2, when the request behind a miss also misses, in another set that has a line to spare, and no commit or rollback waits in the bank. Each of the two then waits only for its own fill and the fills ahead of it in arrival order, and a bank still performs and answers its requests in acceptance order. A bank is busy for one cycle when both write-buffer entries wait for data macros and the store ahead of the next access writes a copy, in either way, that the next access reads or that an entry waits for. If a second such stall comes before the requests held back by the first have drained, the bank's input queue fills, and the bank then takes no access for two more cycles while its ``ready`` returns.
 
 Requests accepted at one edge are ordered commit or rollback first, then ``st0``, ``st1``, ``ld0``, ``ld1``. Every bank performs its requests in that order. A load returns the data written by every store ordered before it, and by none ordered after it.
 
@@ -481,7 +481,7 @@ Data outputs (``ldN_rdata``, ``ldN_rtag``, ``l2_req_addr``, ``l2_req_id``, ``l2_
 Sleep and wake
 --------------
 
-When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. ``pwr_sleep_req`` is registered once. The store and load ports close (``ready`` low) one cycle after the first edge after which no region is open. That is the edge that accepts the commit or rollback, unless a store is accepted at the same edge. Such a store opens the next region, and the ports stay open until that region ends as well. If no region is open, they close one cycle after the request is registered. The flush starts only when no region is open and no word is speculative. Once the flush has started, a fall of ``pwr_sleep_req`` does not abort it: the block completes the sleep and then wakes. The block then completes every accepted load and store, writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on``, waits for ``pwr_sc_good``, releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
+When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. ``pwr_sleep_req`` is registered once. The store and load ports close (``ready`` low) one cycle after the first edge after which no region is open. That is the edge that accepts the commit or rollback, unless a store is accepted at the same edge. Such a store opens the next region, and the ports stay open until that region ends as well. If no region is open, they close one cycle after the request is registered. The flush starts only when no region is open and no word is speculative. Once the flush has started, a fall of ``pwr_sleep_req`` does not abort it: the block completes the sleep and then wakes. The block then completes every accepted load and store, writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. ``pwr_sleep_ack`` rises at the ``clk`` edge after the one at which ``pwr_sc_on`` falls. It rises no earlier than the tenth edge after the edge at which the L2 accepts the flush's last writeback, and exactly then when that acceptance is the last event of the flush. It rises no earlier than ``SETS`` + 21 edges (85 at 64 sets) after the store and load ports close, and exactly then when no line is dirty and no access is in flight. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on``, waits for ``pwr_sc_good``, releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
 
 Bank partition ports
 --------------------
