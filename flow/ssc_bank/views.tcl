@@ -26,3 +26,78 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/ssc_bank.lef
   write_sdc -no_timestamp $out/ssc_bank.sdc
 }
+
+# port registers
+# The reset, scan enable and chain ports fan out without a register, so they
+# lead to no port register.
+set inputs {}
+set outputs {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set registered 1
+  foreach pattern {clk rst_n scan_en scan_in* scan_out*} {
+    if {[string match $pattern [get_full_name $port]]} {
+      set registered 0
+    }
+  }
+  if {$registered && [get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } elseif {$registered} {
+    lappend outputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  dict set port_registers [get_full_name [get_property $pin instance]] 1
+}
+set port_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[dict exists $port_registers [get_full_name [get_property $pin instance]]]} {
+    lappend port_clock_pins $pin
+  }
+}
+if {![llength $port_clock_pins]} {
+  error "views: no port register found"
+}
+
+# clock pin latency
+# write_timing_model gives the clock pin the late arrival at its latest sink
+# as the longest tree path, and the top's tree builder balances a bank by that
+# figure alone. In this bank the latest sink was an SRAM clock pin, and the
+# figure stood about 35 ps over the port registers' latency at the slow corner,
+# so the banks were clocked that much early. The table is written again with
+# the mean of the early and late arrival at the port registers, at each input
+# slew of the table.
+set view $out/ssc_bank_$corner.lib
+set file [open $view]
+set text [read $file]
+close $file
+set clock_pin [string first {pin("clk")} $text]
+if {$clock_pin < 0 || ![regexp -start $clock_pin -indices {timing_type : max_clock_tree_path;} $text tree_path]} {
+  error "views: $view has no longest tree path at its clock pin"
+}
+set table_pattern {cell_%s\((\w+)\) \{\s*values\("([^"]*)"}
+set template_pattern {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"}
+foreach edge {fall rise} {
+  if {![regexp -start [lindex $tree_path 1] -indices [format $table_pattern $edge] $text -> template_at values_at]} {
+    error "views: $view has no $edge table for the longest tree path"
+  }
+  set template [string range $text {*}$template_at]
+  if {![regexp [format $template_pattern $template] $text -> index]} {
+    error "views: $view has no template $template"
+  }
+  set latencies {}
+  foreach slew [split $index ,] {
+    set_input_transition $slew [get_ports clk]
+    set edge_time [get_property [get_ports clk] arrival_max_$edge]
+    set sum 0
+    foreach pin $port_clock_pins {
+      set sum [expr {$sum + [get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]}]
+    }
+    lappend latencies [format %.2f [expr {$sum / (2.0 * [llength $port_clock_pins]) - $edge_time}]]
+  }
+  puts "views: $edge latency of [llength $port_clock_pins] port registers [join $latencies ,], was [string range $text {*}$values_at]"
+  set text [string replace $text {*}$values_at [join $latencies ,]]
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
