@@ -47,6 +47,6 @@ set_input_delay {*}$clk_outside -min 0 $distributed_inputs
 # After the pin the top spends about 300 ps ahead of its return register:
 # clamp 25, 250 um of strip wire 130, return crossbar 100 and setup. Outputs
 # are due 450 ps before the edge, so the bank has 765 ps from its register.
-set registered_outputs [get_ports {req_ready rgn_done rsp_* miss_valid miss_line* wb_valid wb_line* wb_data* ctl_flushed ctl_idle ctl_spec scan_out*}]
+set registered_outputs [get_ports {req_ready rgn_done rsp_* miss_valid miss_line* miss_id wb_valid wb_line* wb_data* ctl_flushed ctl_idle ctl_spec scan_out*}]
 set_output_delay {*}$clk_outside -max 450 $registered_outputs
 set_output_delay {*}$clk_outside -min 0 $registered_outputs

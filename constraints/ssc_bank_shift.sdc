@@ -44,6 +44,6 @@ set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 set functional_inputs [get_ports {req_valid req_store req_tag* req_set* req_word* req_data* req_mask* req_id* rgn_commit rgn_rollback miss_ready fill_* wb_ready ctl_flush}]
 set_input_delay {*}$clk_outside -max 800 $functional_inputs
 set_input_delay {*}$clk_outside -min 0 $functional_inputs
-set functional_outputs [get_ports {req_ready rgn_done rsp_* miss_valid miss_line* wb_valid wb_line* wb_data* ctl_flushed ctl_idle ctl_spec}]
+set functional_outputs [get_ports {req_ready rgn_done rsp_* miss_valid miss_line* miss_id wb_valid wb_line* wb_data* ctl_flushed ctl_idle ctl_spec}]
 set_output_delay {*}$clk_outside -max 450 $functional_outputs
 set_output_delay {*}$clk_outside -min 0 $functional_outputs

@@ -35,7 +35,7 @@ add_power_state PD_TOP \
 # clamps' data_in
 set clamped_ports {
   req_ready 1 rgn_done 1 rsp_valid 1 rsp_id 6 rsp_data 64 rsp_written 1 rsp_overflow 1
-  miss_valid 1 miss_line 33 wb_valid 1 wb_line 33 wb_data 256
+  miss_valid 1 miss_line 33 miss_id 1 wb_valid 1 wb_line 33 wb_data 256
   ctl_flushed 1 ctl_idle 1 ctl_spec 1 scan_out 2
 }
 set clamp_bits 0

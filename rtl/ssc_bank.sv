@@ -27,7 +27,9 @@ module ssc_bank
   output logic                          miss_valid,
   input  logic                          miss_ready,
   output logic [TAG_BITS+SET_BITS-1:0]  miss_line,
+  output logic                          miss_id,
   input  logic                          fill_valid,
+  input  logic                          fill_id,
   input  logic [LINE_DATA_BITS-1:0]     fill_data,
   output logic                          wb_valid,
   input  logic                          wb_ready,
@@ -125,6 +127,7 @@ module ssc_bank
 
   // B1 operand: a replayed miss goes ahead of the queue
   logic                    replay;
+  logic                    waiting;
   logic                    has_request;
   logic                    op_store;
   logic [TAG_BITS-1:0]     op_tag;
@@ -145,6 +148,7 @@ module ssc_bank
 
   // line state lookup, shared with the miss unit
   logic                busy;
+  logic                steer;
   logic [SET_BITS-1:0] miss_set;
   logic [1:0]          miss_word;
   logic [SET_BITS-1:0] lookup_set;
@@ -156,8 +160,8 @@ module ssc_bank
   logic [WAYS-1:0]     state_line_speculative;
   logic                state_lru;
 
-  assign lookup_set = busy ? miss_set : op_set;
-  assign lookup_word = busy ? miss_word : op_word;
+  assign lookup_set = steer ? miss_set : op_set;
+  assign lookup_word = steer ? miss_word : op_word;
 
   // B2 tag compare
   logic [WAYS-1:0][27:0]                tag_read;
@@ -176,7 +180,7 @@ module ssc_bank
     end
   end
 
-  assign b2_active = b2_valid && !busy && !replay;
+  assign b2_active = b2_valid && !waiting && !replay;
   assign hit = |tag_match;
   assign hit_way = tag_match[1];
   assign b2_miss = b2_active && !hit;
@@ -253,7 +257,7 @@ module ssc_bank
     if (!rst_n) begin
       b2_valid <= 1'b0;
     end else begin
-      b2_valid <= advance || (b2_valid && (b2_miss || (busy && !drop)));
+      b2_valid <= advance || (b2_valid && (b2_miss || (waiting && !drop)));
     end
   end
 
@@ -388,6 +392,10 @@ module ssc_bank
     .request_set        (b2_set),
     .request_word       (b2_word),
     .write_buffer_empty (write_buffer_empty),
+    .head_valid         (head_valid),
+    .head_tag           (head_tag),
+    .head_set           (head_set),
+    .command_pending    (command_pending),
     .select             (state_select),
     .line_valid         (state_valid),
     .line_dirty         (state_dirty),
@@ -396,6 +404,8 @@ module ssc_bank
     .lookup_set         (miss_set),
     .lookup_word        (miss_word),
     .busy               (busy),
+    .steer              (steer),
+    .waiting            (waiting),
     .replay             (replay),
     .drop               (drop),
     .overflow           (overflow),
@@ -414,10 +424,12 @@ module ssc_bank
     .line_way           (line_way),
     .miss_ready         (miss_ready),
     .fill_valid         (fill_valid),
+    .fill_id            (fill_id),
     .fill_data          (fill_data),
     .wb_ready           (wb_ready),
     .miss_valid         (miss_valid),
     .miss_line          (miss_line),
+    .miss_id            (miss_id),
     .wb_valid           (wb_valid),
     .wb_line            (wb_line),
     .wb_data            (wb_data),

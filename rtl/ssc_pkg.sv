@@ -19,6 +19,10 @@ package ssc_pkg;
   parameter int CHUNK_BITS = 6;
   parameter int LINE_DATA_BITS = 256;
 
+  // fill lines and L2 ids
+  parameter int FILL_LINES = 2;
+  parameter int L2_ID_BITS = $clog2(BANKS) + $clog2(FILL_LINES);
+
   // scan chains
   parameter int TOP_CHAINS = 3;
   parameter int BANK_CHAINS = 2;

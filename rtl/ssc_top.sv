@@ -56,11 +56,11 @@ module ssc_top
   output logic                        l2_req_valid,
   input  logic                        l2_req_ready,
   output logic [LINE_BITS-1:0]        l2_req_addr,
-  output logic [1:0]                  l2_req_id,
+  output logic [L2_ID_BITS-1:0]       l2_req_id,
   input  logic                        l2_fill_valid,
   output logic                        l2_fill_ready,
   input  logic [LINE_DATA_BITS-1:0]   l2_fill_data,
-  input  logic [1:0]                  l2_fill_id,
+  input  logic [L2_ID_BITS-1:0]       l2_fill_id,
   output logic                        l2_wb_valid,
   input  logic                        l2_wb_ready,
   output logic [LINE_BITS-1:0]        l2_wb_addr,
@@ -87,7 +87,7 @@ module ssc_top
 );
 
   localparam int BANK_LINE_BITS = LINE_BITS - 2;
-  localparam int CLAMP_BITS = 3 + LOAD_ID_BITS + DATA_BITS + 3 + BANK_LINE_BITS + 1 + BANK_LINE_BITS + LINE_DATA_BITS + 3 + BANK_CHAINS;
+  localparam int CLAMP_BITS = 3 + LOAD_ID_BITS + DATA_BITS + 3 + BANK_LINE_BITS + 1 + 1 + BANK_LINE_BITS + LINE_DATA_BITS + 3 + BANK_CHAINS;
 
   // resets
   logic rst_sync_n;
@@ -139,6 +139,7 @@ module ssc_top
   logic [BANKS-1:0]                          miss_ready;
   logic [BANKS-1:0]                          wb_ready;
   logic [BANKS-1:0]                          fill_valid;
+  logic                                      fill_id;
   logic [LINE_DATA_BITS-1:0]                 fill_data;
   logic [BANKS-1:0]                          bank_clk;
 
@@ -152,6 +153,7 @@ module ssc_top
   logic [BANKS-1:0]                          raw_rsp_overflow;
   logic [BANKS-1:0]                          raw_miss_valid;
   logic [BANKS-1:0][BANK_LINE_BITS-1:0]      raw_miss_line;
+  logic [BANKS-1:0]                          raw_miss_id;
   logic [BANKS-1:0]                          raw_wb_valid;
   logic [BANKS-1:0][BANK_LINE_BITS-1:0]      raw_wb_line;
   logic [BANKS-1:0][LINE_DATA_BITS-1:0]      raw_wb_data;
@@ -170,6 +172,7 @@ module ssc_top
   logic [BANKS-1:0]                          rsp_overflow;
   logic [BANKS-1:0]                          miss_valid;
   logic [BANKS-1:0][BANK_LINE_BITS-1:0]      miss_line;
+  logic [BANKS-1:0]                          miss_id;
   logic [BANKS-1:0]                          wb_valid;
   logic [BANKS-1:0][BANK_LINE_BITS-1:0]      wb_line;
   logic [BANKS-1:0][LINE_DATA_BITS-1:0]      wb_data;
@@ -350,8 +353,10 @@ module ssc_top
     .rst_n         (rst_sync_n),
     .miss_valid    (miss_valid),
     .miss_line     (miss_line),
+    .miss_id       (miss_id),
     .miss_ready    (miss_ready),
     .fill_valid    (fill_valid),
+    .fill_id       (fill_id),
     .fill_data     (fill_data),
     .wb_valid      (wb_valid),
     .wb_line       (wb_line),
@@ -461,7 +466,9 @@ module ssc_top
     .miss_valid   (raw_miss_valid[0]),
     .miss_ready   (miss_ready[0]),
     .miss_line    (raw_miss_line[0]),
+    .miss_id      (raw_miss_id[0]),
     .fill_valid   (fill_valid[0]),
+    .fill_id      (fill_id),
     .fill_data    (fill_data),
     .wb_valid     (raw_wb_valid[0]),
     .wb_ready     (wb_ready[0]),
@@ -480,8 +487,8 @@ module ssc_top
     .WIDTH (CLAMP_BITS)
   ) u_clamp_bank0 (
     .iso_n    (clamp_open[0]),
-    .data_in  ({raw_req_ready[0], raw_rgn_done[0], raw_rsp_valid[0], raw_rsp_id[0], raw_rsp_data[0], raw_rsp_written[0], raw_rsp_overflow[0], raw_miss_valid[0], raw_miss_line[0], raw_wb_valid[0], raw_wb_line[0], raw_wb_data[0], raw_ctl_flushed[0], raw_ctl_idle[0], raw_ctl_spec[0], raw_scan_out[0]}),
-    .data_out ({bank_ready[0], rgn_done[0], rsp_valid[0], rsp_id[0], rsp_data[0], rsp_written[0], rsp_overflow[0], miss_valid[0], miss_line[0], wb_valid[0], wb_line[0], wb_data[0], ctl_flushed[0], ctl_idle[0], ctl_spec[0], bank_scan_out[0]})
+    .data_in  ({raw_req_ready[0], raw_rgn_done[0], raw_rsp_valid[0], raw_rsp_id[0], raw_rsp_data[0], raw_rsp_written[0], raw_rsp_overflow[0], raw_miss_valid[0], raw_miss_line[0], raw_miss_id[0], raw_wb_valid[0], raw_wb_line[0], raw_wb_data[0], raw_ctl_flushed[0], raw_ctl_idle[0], raw_ctl_spec[0], raw_scan_out[0]}),
+    .data_out ({bank_ready[0], rgn_done[0], rsp_valid[0], rsp_id[0], rsp_data[0], rsp_written[0], rsp_overflow[0], miss_valid[0], miss_line[0], miss_id[0], wb_valid[0], wb_line[0], wb_data[0], ctl_flushed[0], ctl_idle[0], ctl_spec[0], bank_scan_out[0]})
   );
 
   ssc_clock_gate u_bank_gate1 (
@@ -514,7 +521,9 @@ module ssc_top
     .miss_valid   (raw_miss_valid[1]),
     .miss_ready   (miss_ready[1]),
     .miss_line    (raw_miss_line[1]),
+    .miss_id      (raw_miss_id[1]),
     .fill_valid   (fill_valid[1]),
+    .fill_id      (fill_id),
     .fill_data    (fill_data),
     .wb_valid     (raw_wb_valid[1]),
     .wb_ready     (wb_ready[1]),
@@ -533,8 +542,8 @@ module ssc_top
     .WIDTH (CLAMP_BITS)
   ) u_clamp_bank1 (
     .iso_n    (clamp_open[1]),
-    .data_in  ({raw_req_ready[1], raw_rgn_done[1], raw_rsp_valid[1], raw_rsp_id[1], raw_rsp_data[1], raw_rsp_written[1], raw_rsp_overflow[1], raw_miss_valid[1], raw_miss_line[1], raw_wb_valid[1], raw_wb_line[1], raw_wb_data[1], raw_ctl_flushed[1], raw_ctl_idle[1], raw_ctl_spec[1], raw_scan_out[1]}),
-    .data_out ({bank_ready[1], rgn_done[1], rsp_valid[1], rsp_id[1], rsp_data[1], rsp_written[1], rsp_overflow[1], miss_valid[1], miss_line[1], wb_valid[1], wb_line[1], wb_data[1], ctl_flushed[1], ctl_idle[1], ctl_spec[1], bank_scan_out[1]})
+    .data_in  ({raw_req_ready[1], raw_rgn_done[1], raw_rsp_valid[1], raw_rsp_id[1], raw_rsp_data[1], raw_rsp_written[1], raw_rsp_overflow[1], raw_miss_valid[1], raw_miss_line[1], raw_miss_id[1], raw_wb_valid[1], raw_wb_line[1], raw_wb_data[1], raw_ctl_flushed[1], raw_ctl_idle[1], raw_ctl_spec[1], raw_scan_out[1]}),
+    .data_out ({bank_ready[1], rgn_done[1], rsp_valid[1], rsp_id[1], rsp_data[1], rsp_written[1], rsp_overflow[1], miss_valid[1], miss_line[1], miss_id[1], wb_valid[1], wb_line[1], wb_data[1], ctl_flushed[1], ctl_idle[1], ctl_spec[1], bank_scan_out[1]})
   );
 
   ssc_clock_gate u_bank_gate2 (
@@ -567,7 +576,9 @@ module ssc_top
     .miss_valid   (raw_miss_valid[2]),
     .miss_ready   (miss_ready[2]),
     .miss_line    (raw_miss_line[2]),
+    .miss_id      (raw_miss_id[2]),
     .fill_valid   (fill_valid[2]),
+    .fill_id      (fill_id),
     .fill_data    (fill_data),
     .wb_valid     (raw_wb_valid[2]),
     .wb_ready     (wb_ready[2]),
@@ -586,8 +597,8 @@ module ssc_top
     .WIDTH (CLAMP_BITS)
   ) u_clamp_bank2 (
     .iso_n    (clamp_open[2]),
-    .data_in  ({raw_req_ready[2], raw_rgn_done[2], raw_rsp_valid[2], raw_rsp_id[2], raw_rsp_data[2], raw_rsp_written[2], raw_rsp_overflow[2], raw_miss_valid[2], raw_miss_line[2], raw_wb_valid[2], raw_wb_line[2], raw_wb_data[2], raw_ctl_flushed[2], raw_ctl_idle[2], raw_ctl_spec[2], raw_scan_out[2]}),
-    .data_out ({bank_ready[2], rgn_done[2], rsp_valid[2], rsp_id[2], rsp_data[2], rsp_written[2], rsp_overflow[2], miss_valid[2], miss_line[2], wb_valid[2], wb_line[2], wb_data[2], ctl_flushed[2], ctl_idle[2], ctl_spec[2], bank_scan_out[2]})
+    .data_in  ({raw_req_ready[2], raw_rgn_done[2], raw_rsp_valid[2], raw_rsp_id[2], raw_rsp_data[2], raw_rsp_written[2], raw_rsp_overflow[2], raw_miss_valid[2], raw_miss_line[2], raw_miss_id[2], raw_wb_valid[2], raw_wb_line[2], raw_wb_data[2], raw_ctl_flushed[2], raw_ctl_idle[2], raw_ctl_spec[2], raw_scan_out[2]}),
+    .data_out ({bank_ready[2], rgn_done[2], rsp_valid[2], rsp_id[2], rsp_data[2], rsp_written[2], rsp_overflow[2], miss_valid[2], miss_line[2], miss_id[2], wb_valid[2], wb_line[2], wb_data[2], ctl_flushed[2], ctl_idle[2], ctl_spec[2], bank_scan_out[2]})
   );
 
   ssc_clock_gate u_bank_gate3 (
@@ -620,7 +631,9 @@ module ssc_top
     .miss_valid   (raw_miss_valid[3]),
     .miss_ready   (miss_ready[3]),
     .miss_line    (raw_miss_line[3]),
+    .miss_id      (raw_miss_id[3]),
     .fill_valid   (fill_valid[3]),
+    .fill_id      (fill_id),
     .fill_data    (fill_data),
     .wb_valid     (raw_wb_valid[3]),
     .wb_ready     (wb_ready[3]),
@@ -639,8 +652,8 @@ module ssc_top
     .WIDTH (CLAMP_BITS)
   ) u_clamp_bank3 (
     .iso_n    (clamp_open[3]),
-    .data_in  ({raw_req_ready[3], raw_rgn_done[3], raw_rsp_valid[3], raw_rsp_id[3], raw_rsp_data[3], raw_rsp_written[3], raw_rsp_overflow[3], raw_miss_valid[3], raw_miss_line[3], raw_wb_valid[3], raw_wb_line[3], raw_wb_data[3], raw_ctl_flushed[3], raw_ctl_idle[3], raw_ctl_spec[3], raw_scan_out[3]}),
-    .data_out ({bank_ready[3], rgn_done[3], rsp_valid[3], rsp_id[3], rsp_data[3], rsp_written[3], rsp_overflow[3], miss_valid[3], miss_line[3], wb_valid[3], wb_line[3], wb_data[3], ctl_flushed[3], ctl_idle[3], ctl_spec[3], bank_scan_out[3]})
+    .data_in  ({raw_req_ready[3], raw_rgn_done[3], raw_rsp_valid[3], raw_rsp_id[3], raw_rsp_data[3], raw_rsp_written[3], raw_rsp_overflow[3], raw_miss_valid[3], raw_miss_line[3], raw_miss_id[3], raw_wb_valid[3], raw_wb_line[3], raw_wb_data[3], raw_ctl_flushed[3], raw_ctl_idle[3], raw_ctl_spec[3], raw_scan_out[3]}),
+    .data_out ({bank_ready[3], rgn_done[3], rsp_valid[3], rsp_id[3], rsp_data[3], rsp_written[3], rsp_overflow[3], miss_valid[3], miss_line[3], miss_id[3], wb_valid[3], wb_line[3], wb_data[3], ctl_flushed[3], ctl_idle[3], ctl_spec[3], bank_scan_out[3]})
   );
 
   // bank chains leave through their clamps

@@ -7,8 +7,10 @@ module ssc_top_l2_arbiter
   // clamped bank outputs and bank inputs
   input  logic [BANKS-1:0]                      miss_valid,
   input  logic [BANKS-1:0][LINE_BITS-3:0]       miss_line,
+  input  logic [BANKS-1:0]                      miss_id,
   output logic [BANKS-1:0]                      miss_ready,
   output logic [BANKS-1:0]                      fill_valid,
+  output logic                                  fill_id,
   output logic [LINE_DATA_BITS-1:0]             fill_data,
   input  logic [BANKS-1:0]                      wb_valid,
   input  logic [BANKS-1:0][LINE_BITS-3:0]       wb_line,
@@ -19,11 +21,11 @@ module ssc_top_l2_arbiter
   output logic                                  l2_req_valid,
   input  logic                                  l2_req_ready,
   output logic [LINE_BITS-1:0]                  l2_req_addr,
-  output logic [1:0]                            l2_req_id,
+  output logic [L2_ID_BITS-1:0]                 l2_req_id,
   input  logic                                  l2_fill_valid,
   output logic                                  l2_fill_ready,
   input  logic [LINE_DATA_BITS-1:0]             l2_fill_data,
-  input  logic [1:0]                            l2_fill_id,
+  input  logic [L2_ID_BITS-1:0]                 l2_fill_id,
   output logic                                  l2_wb_valid,
   input  logic                                  l2_wb_ready,
   output logic [LINE_BITS-1:0]                  l2_wb_addr,
@@ -37,26 +39,32 @@ module ssc_top_l2_arbiter
   // Bank outputs are registered at the bank boundary and the bank sees ready one
   // cycle late, so a bank is never given ready in the cycle after a transfer.
 
-  // miss requests, round robin, at most one outstanding a bank
-  logic [BANKS-1:0] miss_take;
-  logic [BANKS-1:0] outstanding;
-  logic [BANKS-1:0] outstanding_next;
-  logic [BANKS-1:0] miss_candidate;
-  logic [BANKS-1:0] miss_pick;
-  logic [1:0]       miss_last;
-  logic             req_valid_next;
-  logic [BANKS-1:0] fill_done;
-  logic [BANKS-1:0] wb_held;
+  // miss requests, round robin, at most one outstanding for each id
+  logic [BANKS-1:0]                 miss_take;
+  logic [BANKS-1:0][FILL_LINES-1:0] outstanding;
+  logic [BANKS-1:0][FILL_LINES-1:0] outstanding_next;
+  logic [BANKS-1:0][FILL_LINES-1:0] fill_done;
+  logic [BANKS-1:0][FILL_LINES-1:0] taken;
+  logic [BANKS-1:0]                 miss_candidate;
+  logic [BANKS-1:0]                 miss_pick;
+  logic [1:0]                       miss_last;
+  logic                             req_valid_next;
+  logic [BANKS-1:0]                 wb_held;
 
   assign miss_take = miss_valid & miss_ready;
   assign req_valid_next = (l2_req_valid & ~l2_req_ready) | (|miss_take);
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      fill_done[bank] = fill_valid[bank];
+      for (int line = 0; line < FILL_LINES; line++) begin
+        fill_done[bank][line] = fill_valid[bank] & (fill_id == 1'(line));
+        taken[bank][line] = miss_take[bank] & (miss_id[bank] == 1'(line));
+      end
     end
-    outstanding_next = (outstanding & ~fill_done) | miss_take;
-    miss_candidate = miss_valid & ~outstanding_next & ~wb_held;
+    outstanding_next = (outstanding & ~fill_done) | taken;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      miss_candidate[bank] = miss_valid[bank] & ~outstanding_next[bank][miss_id[bank]] & ~wb_held[bank];
+    end
     miss_pick = '0;
     for (int step = BANKS; step >= 1; step--) begin
       if (miss_candidate[2'(miss_last + 2'(step))]) begin
@@ -88,14 +96,14 @@ module ssc_top_l2_arbiter
     for (int bank = 0; bank < BANKS; bank++) begin
       if (miss_take[bank]) begin
         l2_req_addr <= {miss_line[bank], bank[1:0]};
-        l2_req_id <= bank[1:0];
+        l2_req_id <= {bank[1:0], miss_id[bank]};
       end
     end
   end
 
-  // fills, routed by id, data broadcast
-  logic             fill_valid_q;
-  logic [1:0]       fill_id_q;
+  // fills, routed by id to the bank and its fill line, data broadcast
+  logic                  fill_valid_q;
+  logic [L2_ID_BITS-1:0] fill_id_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,9 +124,11 @@ module ssc_top_l2_arbiter
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      fill_valid[bank] = fill_valid_q & (fill_id_q == bank[1:0]);
+      fill_valid[bank] = fill_valid_q & (fill_id_q[L2_ID_BITS-1:1] == bank[1:0]);
     end
   end
+
+  assign fill_id = fill_id_q[0];
 
   // writeback chain: banks 0 and 1 merge west, banks 3 and 2 east, then the link register
   logic [1:0]                              stage_valid;

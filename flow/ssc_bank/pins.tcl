@@ -37,7 +37,7 @@ set west_line [concat {*}[interleave [lrange $fill 0 127] [lrange $writeback 0 1
 set east_line [concat {*}[interleave [lrange $fill 128 255] [lrange $writeback 128 255]]]
 
 set line_control {}
-foreach name {wb_line wb_valid wb_ready fill_valid miss_ready miss_valid miss_line} {
+foreach name {wb_line wb_valid wb_ready fill_valid fill_id miss_ready miss_valid miss_id miss_line} {
   lappend line_control {*}[port_bits $block $name]
 }
 

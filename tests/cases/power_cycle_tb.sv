@@ -31,7 +31,7 @@ module power_cycle_tb;
   `define FORCE_BANK(bank) \
     force dut.bank.req_ready = 'x; force dut.bank.rgn_done = 'x; force dut.bank.rsp_valid = 'x; \
     force dut.bank.rsp_id = 'x; force dut.bank.rsp_data = 'x; force dut.bank.rsp_written = 'x; \
-    force dut.bank.rsp_overflow = 'x; force dut.bank.miss_valid = 'x; force dut.bank.miss_line = 'x; \
+    force dut.bank.rsp_overflow = 'x; force dut.bank.miss_valid = 'x; force dut.bank.miss_line = 'x; force dut.bank.miss_id = 'x; \
     force dut.bank.wb_valid = 'x; force dut.bank.wb_line = 'x; force dut.bank.wb_data = 'x; \
     force dut.bank.ctl_flushed = 'x; force dut.bank.ctl_idle = 'x; force dut.bank.ctl_spec = 'x; \
     force dut.bank.scan_out = 'x;
@@ -39,7 +39,7 @@ module power_cycle_tb;
   `define RELEASE_BANK(bank) \
     release dut.bank.req_ready; release dut.bank.rgn_done; release dut.bank.rsp_valid; \
     release dut.bank.rsp_id; release dut.bank.rsp_data; release dut.bank.rsp_written; \
-    release dut.bank.rsp_overflow; release dut.bank.miss_valid; release dut.bank.miss_line; \
+    release dut.bank.rsp_overflow; release dut.bank.miss_valid; release dut.bank.miss_line; release dut.bank.miss_id; \
     release dut.bank.wb_valid; release dut.bank.wb_line; release dut.bank.wb_data; \
     release dut.bank.ctl_flushed; release dut.bank.ctl_idle; release dut.bank.ctl_spec; \
     release dut.bank.scan_out;

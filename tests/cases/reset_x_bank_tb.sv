@@ -33,7 +33,9 @@ module reset_x_bank_tb;
   wire                          miss_valid;
   logic                         miss_ready = 1'b0;
   wire  [TAG_BITS+SET_BITS-1:0] miss_line;
+  wire                          miss_id;
   logic                         fill_valid = 1'b0;
+  logic                         fill_id = 1'b0;
   logic [LINE_DATA_BITS-1:0]    fill_data = 'x;
   wire                          wb_valid;
   logic                         wb_ready = 1'b0;
@@ -87,12 +89,14 @@ module reset_x_bank_tb;
   bit          fill_due = 1'b0;
   int          fill_count = 0;
   logic [TAG_BITS+SET_BITS-1:0] fill_line;
+  logic                         fill_slot;
 
   always @(negedge clk) begin
     if (miss_ready) begin
       fill_due <= 1'b1;
       fill_count <= FILL_LATENCY;
       fill_line <= miss_line;
+      fill_slot <= miss_id;
     end
     miss_ready <= miss_valid === 1'b1 && !miss_ready && !fill_due;
     wb_ready <= wb_valid === 1'b1 && !wb_ready;
@@ -100,6 +104,7 @@ module reset_x_bank_tb;
     fill_data <= 'x;
     if (fill_due && fill_count == 0) begin
       fill_valid <= 1'b1;
+      fill_id <= fill_slot;
       fill_data <= {4{30'd0, fill_line, 1'b1}};
       fill_due <= 1'b0;
     end else if (fill_due) begin

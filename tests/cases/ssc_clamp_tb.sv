@@ -17,6 +17,7 @@ module ssc_clamp_tb;
     force bench.dut.bank.rsp_overflow = value; \
     force bench.dut.bank.miss_valid = value; \
     force bench.dut.bank.miss_line = value; \
+    force bench.dut.bank.miss_id = value; \
     force bench.dut.bank.wb_valid = value; \
     force bench.dut.bank.wb_line = value; \
     force bench.dut.bank.wb_data = value; \
@@ -28,7 +29,7 @@ module ssc_clamp_tb;
   `define SSC_RELEASE_BANK(bank) \
     release bench.dut.bank.req_ready; release bench.dut.bank.rgn_done; release bench.dut.bank.rsp_valid; \
     release bench.dut.bank.rsp_id; release bench.dut.bank.rsp_data; release bench.dut.bank.rsp_written; \
-    release bench.dut.bank.rsp_overflow; release bench.dut.bank.miss_valid; release bench.dut.bank.miss_line; \
+    release bench.dut.bank.rsp_overflow; release bench.dut.bank.miss_valid; release bench.dut.bank.miss_line; release bench.dut.bank.miss_id; \
     release bench.dut.bank.wb_valid; release bench.dut.bank.wb_line; release bench.dut.bank.wb_data; \
     release bench.dut.bank.ctl_flushed; release bench.dut.bank.ctl_idle; release bench.dut.bank.ctl_spec; \
     release bench.dut.bank.scan_out;

@@ -56,11 +56,11 @@ wire  [5:0]    ret_fault_chunk;
 wire           l2_req_valid;
 logic          l2_req_ready = 1'b1;
 wire  [34:0]   l2_req_addr;
-wire  [1:0]    l2_req_id;
+wire  [2:0]    l2_req_id;
 logic          l2_fill_valid = 1'b0;
 wire           l2_fill_ready;
 logic [255:0]  l2_fill_data = 'x;
-logic [1:0]    l2_fill_id = 'x;
+logic [2:0]    l2_fill_id = 'x;
 wire           l2_wb_valid;
 logic          l2_wb_ready = 1'b1;
 wire  [34:0]   l2_wb_addr;
@@ -164,7 +164,7 @@ endfunction
 
 typedef struct {
   logic [34:0] line;
-  logic [1:0]  id;
+  logic [2:0]  id;
   int unsigned due;
 } fill_t;
 
