@@ -106,17 +106,17 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - high
      - Two misses evict dirty lines while the L2 holds ``wb_ready`` low, so the output line and the staged line are both full. A third miss with a dirty victim, as first written, raised its request and read its victim into the full staged line, overwriting a committed line before it reached the L2.
      - A miss, first or second, raises its request only when, with a dirty victim, the staged line is free (specification, Misses).
-     - ``+test=fill_cases`` (three dirty victims behind a held ``wb_ready``), ``make model``
+     - ``+test=miss`` (three dirty victims behind a held ``wb_ready``), ``make model``
    * - F2
      - medium
      - A second miss whose own line waits in the writeback buffer, or whose dirty victim finds no room, waits for the L2's ``wb_ready``. As first written the first fill's install waited behind it, so the first miss's latency had no bound and depended on an unrelated writeback.
      - A fill that has arrived is installed ahead of a second miss that still waits to raise its request. The first install is delayed by at most the probe and one victim read.
-     - ``+test=fill_cases`` (second miss to a line in the writeback buffer), ``make model``
+     - ``+test=miss`` (second miss to a line in the writeback buffer), ``make model``
    * - F3
      - high
      - As first written the first miss's request was replayed only after both fills, so a load whose fill returned after 20 cycles waited for a second fill that returned after 300.
      - The first request is replayed as soon as F0 is installed. The second stays at the head of the queue until F1 is installed, and F1's install waits for the write buffer that the replayed store may leave.
-     - ``+test=fill_overlap`` (fast F0, slow F1), ``make model``
+     - ``+test=miss`` (fast F0, slow F1), ``make model``
    * - F4
      - medium
      - The pipeline model had no input queue, no second fill line, fills only in the cycle after the request and one writeback line, so the probe and the fill order were not model-checked.
@@ -126,17 +126,17 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - The conditions of a second miss had no sampling cycle, a command arriving between the compare and the request was not covered, ``sent`` was undefined (the bank has one miss port), and an empty queue at the probe was not covered.
      - The conditions are sampled in the compare cycle and a second miss is never cancelled. The probe is made once. F1's request is raised once the first request has been transferred.
-     - ``+test=fill_cases`` (commit after the compare, ``l2_req_ready`` held low), ``make model``
+     - ``+test=miss`` (commit after the compare, ``l2_req_ready`` held low), ``make model``
    * - F6
      - low
      - A rollback behind two misses and a load of a speculative word must take effect after that load has read, which the rule 'no older request in B1 or waiting for replay' did not state for a request waiting in the queue.
      - A commit or rollback waits until every request ordered before it has left B2 (specification, Bank pipeline rules and Misses).
-     - ``+test=fill_cases`` (rollback behind a second miss and a load of a speculative word), ``+test=model_findings``
+     - ``+test=miss`` (rollback behind a second miss and a load of a speculative word), ``+test=model_findings``
    * - F7
      - low
      - The paragraph on a load to a set with both lines speculative conflicted with installs in arrival order when F1 returns first, and claimed that a later request to that line hits.
      - F0 answers the load when it arrives, F1 is installed once it has arrived, and a later request to the answered line misses again.
-     - ``+test=fill_cases`` (load to a fully speculative set, second miss behind it, F1 first)
+     - ``+test=miss`` (load to a fully speculative set, second miss behind it, F1 first)
    * - F8
      - low
      - The specification's list of units, the integration notes, the open items and the README still described one fill line a bank and one id a bank, so the L2 would be sized for four ids, not eight.
