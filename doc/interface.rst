@@ -586,7 +586,7 @@ Bank partition ports
    * - ``miss_id``
      - out
      - 1
-     - fill line of the request, 0 for F0 and 1 for F1
+     - fill line of the request, 0 for F0 and 1 for F1; ``miss_valid`` can stay high from one request to the next, with ``miss_line`` and ``miss_id`` changing at the edge after the transfer
    * - ``fill_valid``
      - in
      - 1

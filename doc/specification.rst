@@ -150,11 +150,11 @@ The second miss. Once the first request is raised and its victim read, the miss 
 
 A second miss is never cancelled once the compare has made it. It chooses its victim by the same rule, and raises its request for F1 once the first request has been transferred, its own line is not held in the writeback buffer and, with a dirty victim, the staged line is free; it then reads its victim like the first. Any other request at the head (one that hits, misses in the first miss's set, misses in a set whose two lines are speculative, or meets a held commit or rollback) waits in the queue and runs once both misses are over. A request to a line whose fill is in flight lies in the first miss's set, so it waits and then hits.
 
-Fills. The L2 returns the two fills in either order. Each fill is held in its fill line until it is installed, a word a cycle, into the victim's select copies with its tag. A fill that has arrived is installed ahead of a second miss that still waits to raise its request, and two fills are installed in the order in which they arrived. Installs and victim reads take the data macros one at a time, and each waits for an empty write buffer. The first install is therefore delayed, beyond the fill's arrival, by at most the probe and one victim read of the second miss.
+Fills. The L2 returns the two fills in either order. Each fill is held in its fill line until it is installed, a word a cycle, into the victim's select copies with its tag. A fill that has arrived is installed ahead of a second miss that still waits to raise its request, and two fills are installed in the order in which they arrived. Installs and victim reads take the data macros one at a time, and each waits for an empty write buffer. The first install is therefore delayed, beyond the fill's arrival, by at most the probe and one victim read and one install of the second miss.
 
 Replay. As soon as F0 is installed, the first miss's request is replayed from B2, ahead of any request in the queue, and hits. The second miss's request stays at the head of the queue until F1 is installed, and then runs from the queue and hits. The first request thus waits only for its own fill. A store replayed in this way can leave an entry in the write buffer, which F1's install then waits for.
 
-A load miss to a set whose two lines are both speculative is sent for F0 like any miss, and F0 answers the load when it arrives, without allocating a line. A second miss behind it is installed once F1 has arrived, and its request then runs from the queue. A later request to the answered load's line misses again. A store miss to such a set is dropped and reported as overflow, and the bank goes on. No request is sent for it, so no second miss starts behind it.
+A load miss to a set whose two lines are both speculative is sent for F0 like any miss, and F0 answers the load without allocating a line, once it has arrived and any probe, victim read or install under way has ended. A second miss behind it is installed once F1 has arrived, and its request then runs from the queue. A later request to the answered load's line misses again. A store miss to such a set is dropped and reported as overflow, and the bank goes on. No request is sent for it, so no second miss starts behind it.
 
 The writeback buffer holds two lines, a staged line in which a victim is assembled and an output line that waits for the L2. The staged line moves on to the output line once that is free. A writeback stays in the bank until the top's L2 arbiter takes it, and the arbiter holds every miss of that bank until the L2 has accepted the line, so that no request for the line can overtake its writeback on the link.
 
@@ -271,6 +271,29 @@ Each bank holds 4 macros of 16.72 x 42 um (702 um2 each) and 2 of 14.63 x 6 um (
 
 The four data macros lie along the bank's north edge in two facing pairs, R0 and MY, with their pins toward a 14 um channel that holds their read and write logic. The tag macros lie beside the pair channels. Request, response and L2 pins are on the bank's south edge.
 
+Cell counts
+~~~~~~~~~~~
+
+The requirements estimate about 21,000 cells a partition, 16,000 of the top's own and about 100,000 placed cells with 26 macros in all. The planned sizes are what synthesis gives at ``SETS`` = 64, the largest the requirements allow, because the function is fixed and the design is neither padded nor cut to meet an estimate. The sign-off limits on ``cells`` (42,000 and 32,000) are ceilings at twice the estimates, not planned sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesis (planned)
+     - registers
+   * - ``ssc_bank``
+     - about 21,000
+     - 15,491
+     - 3,580
+   * - ``ssc_top``, with the four banks and two tables as one cell each
+     - about 16,000 of its own
+     - 22,480
+     - 4,134
+
+The placed counts, with taps, scan, clock tree and repair buffers, are given by the sign-off runs (``placed_cells``) and reported in the README for each level and for the whole design.
+
 Die width and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -339,8 +362,11 @@ Clock trees
      - 30 ps over the top's registers and the bank port registers, counting each bank's insertion delay from its timing view
      - as built, no bound
 
-The SRAM and table clock pins are hung on the register tree after it is built, because a separate macro tree would run ahead of the registers and hold repair would then pad every macro input. The project's flat clock check (``make check-clock-levels``) measures both targets across the levels. On the layouts of run 11 it reads 33.6 ps inside a bank at SS and 47.9 ps (SS) and 46.9 ps (FF) over the top's registers and the bank port registers, whose banks are clocked up to about 25 ps ahead of the top's registers, so both targets are still missed and stand as open items.
+The SRAM and table clock pins are hung on the register tree after it is built, because a separate macro tree would run ahead of the registers and hold repair would then pad every macro input. In the bank, each SRAM clock pin gets a buffer of its own, whose feed net and size are chosen so that the pin's arrival lands in the middle of the registers' arrivals at SS. A buffer copied from the nearest leaf driver was about 14 ps slower into the SRAM's clock pin than the leaves, and put the SRAMs at the late end of the tree.
 
+The top's tree balances each bank's clock pin by the longest clock-tree path of the bank's timing view. The timing model writes that path as the latency to the bank's latest clock sink, an SRAM clock pin, which at SS is about 35 ps longer than the mean latency to the bank's port registers, so the banks were clocked early. The bank's view script therefore rewrites that table with the mean latency of the port registers, at each input slew of the table. The tree builder then lines each bank up with the latest of the top's registers rather than their mean, which leaves the banks' port registers about 8 ps after the top's mean at SS.
+
+The project's flat clock check (``make check-clock-levels``) measures both targets across the levels. Run 12 gives its figures.
 Protocol models
 ---------------
 
