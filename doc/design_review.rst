@@ -1,7 +1,7 @@
 Kirkenes-SSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M3. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M4. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +101,11 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - ``rollback_behind_stall``: a load stalled in B1 by a full write buffer reads after a rollback that reached the bank in the stall cycle. The top cannot send a rollback this soon after the last store, so the case exists at the bank boundary only.
      - Covered by the rule of M2.
+     - ``make model``
+   * - M4
+     - medium
+     - ``replay_meets_victim_read``: a first fill that returns before the second request is raised is installed first, and the replayed first request reads in B1 in the same cycle as the second miss's victim read, which takes the same data macro.
+     - A victim read or install pauses in the cycle in which a replayed request reads in B1 (specification, Misses).
      - ``make model``
    * - F1
      - high

@@ -150,7 +150,7 @@ The second miss. Once the first request is raised and its victim read, the miss 
 
 A second miss is never cancelled once the compare has made it. It chooses its victim by the same rule, and raises its request for F1 once the first request has been transferred, its own line is not held in the writeback buffer and, with a dirty victim, the staged line is free; it then reads its victim like the first. Any other request at the head (one that hits, misses in the first miss's set, misses in a set whose two lines are speculative, or meets a held commit or rollback) waits in the queue and runs once both misses are over. A request to a line whose fill is in flight lies in the first miss's set, so it waits and then hits.
 
-Fills. The L2 returns the two fills in either order. Each fill is held in its fill line until it is installed, a word a cycle, into the victim's select copies with its tag. A fill that has arrived is installed ahead of a second miss that still waits to raise its request, and two fills are installed in the order in which they arrived. Installs and victim reads take the data macros one at a time, and each waits for an empty write buffer. The first install is therefore delayed, beyond the fill's arrival, by at most the probe and one victim read and one install of the second miss.
+Fills. The L2 returns the two fills in either order. Each fill is held in its fill line until it is installed, a word a cycle, into the victim's select copies with its tag. A fill that has arrived is installed ahead of a second miss that still waits to raise its request, and two fills are installed in the order in which they arrived. Installs and victim reads take the data macros one at a time, each waits for an empty write buffer, and each pauses in the cycle in which a replayed request reads in B1. The first install is therefore delayed, beyond the fill's arrival, by at most the probe and one victim read and one install of the second miss.
 
 Replay. As soon as F0 is installed, the first miss's request is replayed from B2, ahead of any request in the queue, and hits. The second miss's request stays at the head of the queue until F1 is installed, and then runs from the queue and hits. The first request thus waits only for its own fill. A store replayed in this way can leave an entry in the write buffer, which F1's install then waits for.
 
@@ -421,9 +421,9 @@ It leaves out the second way (the victim choice is in the pipeline model), the s
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The pipeline model steps the bank one clock edge at a time. Each edge takes at most one request, a commit or rollback, and the L2's writeback handshake, in any combination that the top can produce. It holds the data macros, the select, speculative, valid, dirty and replacement bits, B1 with its macro reads, B2, the write buffer with per-macro draining, replays, the miss, victim and fill sequence, the writeback buffer and the flush. A reference in acceptance order gives every load its expected value and every store its predicted verdict. Reading a copy that holds nothing of use is an error.
+The pipeline model steps the bank one clock edge at a time. An edge takes at most one request, a commit or rollback and the writeback handshake, and while the miss unit is busy also the miss handshake and one fill, in any combination that the top can produce. The L2 answers each transferred request at any later edge, so the two fills of a bank return in either order and at any latency. The model holds two sets of two ways with their data macros and their select, speculative, valid, dirty and replacement bits, B1 with its macro reads, B2, the write buffer with per-macro draining, the replay of the first miss, the queue head, both fill lines with the probe, victim reads and installs, the staged and output lines, the L2's memory and the flush. A reference in acceptance order gives every load its expected value and every store its predicted verdict. A read of a copy that holds nothing of use, two accesses to one data macro at one edge, a fill with stale data, an arrived fill that waits longer than the probe and one victim read, and a state from which no edge changes anything are errors.
 
-Only the word at tag 0, word 0 carries data. Every other word stays zero, which is enough to show a word read from or written to the wrong place, because the design treats addresses alike. The model leaves out: the bank's input queue and skid (the top offers a request only when B1 can take it), L2 latency (a fill comes in the cycle after its request), zero-mask stores, loads of the third tag, more than one commit or rollback a run, more than one writeback entry and the second fill entry. A filled line gets its select bits cleared to copy A, where the bank keeps them, and a store marks its line dirty at B2, where the bank marks it at the commit. These cuts keep the run under five minutes.
+Only the word at set 0, tag 0, word 0 carries data. Set 1 starts with two dirty lines, and the output line with an earlier victim that the L2 has not yet taken, which stand for earlier regions. The model leaves out the rest of the input queue and skid (the top offers a request only when B1 can take it, so the queue head is the request that was in B1 at the first miss), the arbiter's writeback register (the L2 takes a line at the edge the top takes it from the bank, which the arbiter's hold on the bank's misses makes equivalent), zero-mask stores, a second byte mask, loads in set 0 other than tag 0 word 0, every set-1 request but one load, more than one commit or rollback a run, and liveness. A filled line gets its select bits cleared to copy A, where the bank keeps them, and a store marks its line dirty at B2, where the bank marks it at the commit. These cuts keep the run under five minutes (3,073,388 states in 98 s on four threads).
 
 .. list-table:: Pipeline model rules
    :header-rows: 1
@@ -440,10 +440,22 @@ Only the word at tag 0, word 0 carries data. Every other word stays zero, which 
      - writeback carries a stale or speculative word
    * - ``REGION_OP_WAITS_FOR_OLDER``: a commit or rollback waits until no older request is in B1 or waits for replay
      - load returned a wrong value
+   * - ``MISS_WAITS_FOR_WRITEBACK``: a miss is raised only once its line has left the writeback buffer
+     - fill carries stale data
+   * - ``MISS_WAITS_FOR_STAGED_LINE``: a miss with a dirty victim is raised only when the staged line is free
+     - writeback buffer overflow
+   * - ``SECOND_MISS_OTHER_SET``: a second miss lies in another set than the first
+     - fill installed over a valid line
+   * - ``SECOND_MISS_ALLOCATES``: a second miss has a way that may be a victim
+     - speculative line chosen as victim
+   * - ``MISS_UNIT_YIELDS_TO_B1``: a victim read or install pauses in the cycle in which a replayed request reads in B1
+     - data macro taken twice at one edge
+   * - ``INSTALL_AHEAD_OF_SECOND_MISS``: an arrived fill is installed ahead of a second miss that has not raised its request
+     - install waits past the probe and a victim read
 
 The model also asserts that a write-buffer stall drains at least one entry and lasts at most two cycles, and that the buffer never overflows.
 
-With ``DRAIN_BEFORE_VICTIM`` off the model still passes (2,944,001 states). A full write buffer stalls B1, and the edge that finds a miss reads no macro, so the buffer is always empty by the time a victim is read. The wait is kept, because it costs nothing during a miss and protects the victim read against any later change of the miss timing.
+With ``DRAIN_BEFORE_VICTIM`` off the model still passes (3,072,236 states). A full write buffer stalls B1, and the edge that finds a miss reads no macro, so the buffer is always empty by the time a victim is read. The wait is kept, because it costs nothing during a miss and protects the victim read against any later change of the miss timing. With ``SECOND_MISS_NO_REGION_OP`` off it passes as well (3,079,308 states), because a held command stands only behind loads and a second miss neither reads nor evicts a speculative line. That condition is kept, so that a command never waits behind a fill that no request before it needs.
 
 Findings
 ~~~~~~~~
@@ -467,6 +479,10 @@ Findings
      - pipeline
      - Two first stores to words 0 and 1 of one line fill the write buffer, and a load of word 0 behind them stalls one cycle in B1. A rollback that reaches the bank in that cycle takes effect before the load reads. The top cannot send a rollback this soon after the last store, so the case exists at the bank boundary only.
      - Covered by the same rule.
+   * - ``replay_meets_victim_read``
+     - pipeline
+     - Line A misses in set X and line B, a third line of set Y whose least recently used way is dirty, becomes the second miss. A's fill returns before B's request is raised, so it is installed first, and A is replayed. In the cycle in which A reads copy A of set X in B1, B's victim read takes way 0's copy A, so one data macro is taken twice at one edge.
+     - A victim read or install pauses in the cycle in which a replayed request reads in B1, so the first request still waits only for its own fill. The bank's miss unit uses no macro in its replay cycle.
 
 Directed tests
 ~~~~~~~~~~~~~~

@@ -2,14 +2,16 @@
 
 MODEL_DIR := build/model
 MODELS := region bank_pipeline
-RUMUR_FLAGS := --threads 2 --pack-state off --deadlock-detection stuck
+RUMUR_FLAGS := --threads 4 --pack-state off --deadlock-detection stuttering
 MODEL_TIMEOUT := 300
 
 # each rule below, switched off, must make its model fail
 region_RULES := WAIT_FOR_VERDICTS HOLD_MISS_ON_WRITEBACK L2_WRITEBACK_FIRST \
 	L2_LINK_RESET SLEEP_AFTER_REGION SLEEP_AFTER_NEXT_REGION REGION_OP_FIRST
 bank_pipeline_RULES := BYPASS_WRITE_BUFFER B1_SEES_REGION_OP B2_RECHECKS_SELECT \
-	VICTIM_READS_SELECT REGION_OP_WAITS_FOR_OLDER
+	VICTIM_READS_SELECT REGION_OP_WAITS_FOR_OLDER MISS_WAITS_FOR_WRITEBACK \
+	MISS_WAITS_FOR_STAGED_LINE SECOND_MISS_OTHER_SET SECOND_MISS_ALLOCATES \
+	MISS_UNIT_YIELDS_TO_B1 INSTALL_AHEAD_OF_SECOND_MISS
 
 .PHONY: model model-faults
 
@@ -24,7 +26,7 @@ model: $(MODELS:%=$(MODEL_DIR)/%)
 	  fi; \
 	done
 
-$(MODELS:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: model/%.m
+$(MODELS:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: model/%.m model/rules.mk
 	@mkdir -p $(MODEL_DIR)
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
