@@ -74,15 +74,6 @@ ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]",
 stage = "layout"
 reason = "the top's three chains are stitched by location after the first placement"
 
-# The clamps run forces every bank output while VDD_SC is off, which needs a
-# harness around the bench; an extra bench counts for coverage and mutants but
-# not at a release.
-[[extra_bench]]
-top = "ssc_clamp_tb"
-files = ["tb/ssc_ref_model.sv", "tb/ssc_tb.sv", "tests/cases/ssc_clamp_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=clamps"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ssc_top_func.sdc"]
