@@ -106,7 +106,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - medium
      - ``replay_meets_victim_read``: a first fill that returns before the second request is raised is installed first, and the replayed first request reads in B1 in the same cycle as the second miss's victim read, which takes the same data macro.
      - A victim read or install pauses in the cycle in which a replayed request reads in B1 (specification, Misses).
-     - ``make model``
+     - ``make model``, ``+test=miss`` (first fill installed while the second miss's dirty victim waits for the staged line)
    * - F1
      - high
      - Two misses evict dirty lines while the L2 holds ``wb_ready`` low, so the output line and the staged line are both full. A third miss with a dirty victim, as first written, raised its request and read its victim into the full staged line, overwriting a committed line before it reached the L2.
