@@ -238,7 +238,7 @@ Wake runs them backwards after ``pwr_sc_good`` rises, with the bank clocks relea
 RTL freeze
 ----------
 
-The RTL is frozen at commit d1a6cbf, with ``SETS`` = 64, a bank outline of 125.28 x 85.05 um and a die of 586 x 129.86 um. After the freeze an RTL change needs a reason from a sign-off report, a review row or a failing test, named in its commit message.
+The RTL was first frozen at commit d1a6cbf, with ``SETS`` = 64, a bank outline of 125.28 x 85.05 um and a die of 586 x 129.86 um. It was changed once after that freeze, for the requirements' two-line fill buffer (design review rows F1 to F10), and is frozen again at commit 753db27 with the same ``SETS``, bank outline and die. After the freeze an RTL change needs a reason from a sign-off report, a review row or a failing test, named in its commit message.
 
 Floorplan
 ---------
