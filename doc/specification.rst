@@ -539,13 +539,13 @@ The self-checking testbench drives ``ssc_top`` from the interface specification 
    * - ``+test=random`` (seeds 1 and 2)
      - mixed traffic on every port with commits and rollbacks, heavy same-bank and same-word traffic, random ``rready`` and L2 back-pressure
    * - ``+test=miss``
-     - misses, dirty victims, held writebacks, re-misses behind a held writeback, overflow, a load to a fully speculative set
+     - misses, dirty victims, held writebacks, re-misses behind a held writeback, overflow, a load to a fully speculative set; fills out of order; the directed cases of design review rows F1 to F7 and M4 (two misses of one bank overlapping at the L2, with the figures ``fill_overlap_cycles`` and ``second_misses``, fast and slow fills in both orders, a miss on a line in the staged writeback line, commands at the probe, lines in flight)
    * - ``+test=protect``
      - AHB registers and table, faults, ``stN_page_valid``, error responses
    * - ``+test=reset_clk``, ``+test=reset_hclk``
-     - each reset alone in mid-traffic, then an access at the first cycle the interface allows
+     - each reset alone in mid-traffic, then an access at the first cycle the interface allows; ``rst_n`` with two fills outstanding
    * - ``+test=sleep``
-     - sleep and wake with dirty lines, a sleep request in an open region
+     - sleep and wake with dirty lines, a sleep request in an open region, flushes after two fills; ``pwr_sleep_ack`` held cycle-exactly to the flush's last writeback and to the closing of the ports
    * - ``+test=directed``
      - review rows R1 to R3 and S4, two stores to one word at one edge
    * - ``+test=writeback_hazard``
@@ -553,7 +553,9 @@ The self-checking testbench drives ``ssc_top`` from the interface specification 
    * - ``+test=model_findings``
      - the protocol models' ``sleep_commit_store`` and ``rollback_during_replay``
    * - ``+test=write_buffer`` (seed 22)
-     - all four ports on one bank at a time over five lines, with short regions, so that stores wait in the write buffer behind the reads of the next accesses; then dirty victims whose fill comes in the cycle after the request
+     - fixed forwarding and straight-write cases for every bank, way and copy; a stream into each bank whose every load return cycle is held to one access a cycle and the stalls that the interface names; all four ports on one bank at a time with short regions; dirty victims whose fill comes in the cycle after the request
+   * - ``+test=clamps`` (four-state runs only)
+     - every bank output forced unknown, or to ones in a two-state simulator, while ``VDD_SC`` is off, with the top's outputs held to their clamped values; it needs a harness around the bench, so it runs in ``make bench-four-state`` and not in sign-off
 
 Mutants and coverage are those of the sign-off command, at both levels. The project's own checks cover what the sign-off command does not judge. Each was seen to fail on a bad input kept in ``tests/cases/checks/``.
 
