@@ -46,7 +46,7 @@ The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Sign-
 
 Each timing view of the top is written in a session of its own from sign-off's parasitics and the SDC that sign-off read, and without a port driver. The session then sets sign-off's driver on every input and records its figures and the arrivals at the reference registers of the port budgets in ``ssc_top_<corner>.budgets.tsv``. The bank's views are those that the top's sign-off read.
 
-``make check-views`` reads the views back from the hand-off. It compares the ports, directions, layers and clock pins of each abstract and timing view with the routed layout. It times a core netlist that holds the top alone, through the top's abstract and views, and holds the worst setup and hold of the port paths at each corner within 8 ps of sign-off's. It also times the top's netlist with the banks' abstract and views and holds the result against the flat timing of both netlists. ``make check-views-bad`` shows that the check fails on a view with a port missing and on swapped corners.
+``make check-views`` reads the views back from the hand-off. It compares the ports, directions, layers and clock pins of each abstract and timing view with the routed layout. It times a core netlist that holds the top alone, through the top's abstract and views, and holds the worst setup and hold of the port paths at each corner within 8 ps of sign-off's. On run 12 it passes for the banks' views and fails for the top's SS view on one path (Known limits). It also times the top's netlist with the banks' abstract and views and holds the result against the flat timing of both netlists. ``make check-views-bad`` shows that the check fails on a view with a port missing and on swapped corners.
 
 Pins
 ----
@@ -67,18 +67,18 @@ The signal pins lie on three edges.
    * - ``l2_``, ``clk``
      - south, under the centre of the partition row
      - M7
-     - 593
+     - 595
    * - ``ahb_``, ``hclk``, ``hrst_n``, ``rst_n``, ``pwr_``, ``scan_``
      - west
      - M6
      - 117
 
-``clk`` is on the south edge at x 317.90 um and ``hclk`` on the west edge. The supply pins are M9 straps, ``VDD`` over the south band (y up to 43.55 um), ``VDD_SC`` over the partition row (y from 44.55 um) and ``VSS`` over both. The abstract marks ``clk`` and ``hclk`` as signal pins, and the timing views mark them as clocks.
+``clk`` is on the south edge at x 318.03 um and ``hclk`` on the west edge. The supply pins are M9 straps, ``VDD`` over the south band (y up to 43.55 um), ``VDD_SC`` over the partition row (y from 44.55 um) and ``VSS`` over both. The abstract marks ``clk`` and ``hclk`` as signal pins, and the timing views mark them as clocks.
 
 Bumps
 -----
 
-Bumps lie on a 40 um grid, in three rows at y 20, 60 and 100 um and in 14 columns from x 20 um. Bumps over the partition row (x from 52 um, y from 39.69 um) carry ``VDD_SC`` and ``VSS``, and all others ``VDD`` and ``VSS``. Power and ground alternate along each row and each column. This gives 13 ``VDD_SC``, 8 ``VDD`` and 21 ``VSS`` bumps, each 16 um across. The bump view ``bumps.csv`` gives each bump's net and centre, and is generated from the floorplan by ``make top-bumps``. Sign-off's IR analysis feeds each rail at these bumps with an ideal supply, so the package's own drop comes on top of the block's 1.51%.
+Bumps lie on a 40 um grid, in three rows at y 20, 60 and 100 um and in 14 columns from x 20 um. Bumps over the partition row (x from 52 um, y from 44.55 um) carry ``VDD_SC`` and ``VSS``, and all others ``VDD`` and ``VSS``. Power and ground alternate along each row and each column. This gives 13 ``VDD_SC``, 8 ``VDD`` and 21 ``VSS`` bumps, each 16 um across. The bump view ``bumps.csv`` gives each bump's net and centre, and is generated from the floorplan by ``make top-bumps``. Sign-off's IR analysis feeds each rail at these bumps with an ideal supply, so the package's own drop comes on top of the block's 1.51%, which is the top's own worst drop at the peak load (``VSS`` at ``u_bank3``). With a bank's own grid added, the worst drops at the peak load are 2.05% on ``VSS``, 1.93% on ``VDD_SC`` and 1.40% on ``VDD``.
 
 Clocks
 ------
@@ -102,7 +102,7 @@ Clocks
      - 75 ps
      - 8 ps
 
-The uncertainties hold jitter and margin. The views carry no derate, and sign-off derates every cell and net by 5% early and late, the views of the banks included. The core must time the block's views with the same derates.
+The uncertainties hold jitter and margin. The views carry no derate, and sign-off derates every cell and net by 5% early and late, the views of the banks included. The core must time the block's views with the same derates. Inside the block the clock skew over the top's registers and the banks' port registers is 23.4 ps at SS and 19.1 ps at FF, and 20.0 ps over a bank's registers and SRAM clock pins, against the specification's 30 ps (run 12).
 
 The insertion delays below are those of the timing views, and the budget references are the clock arrivals at the register from which the port budgets count (next section). Both are counted from the block's clock pin and given for the edge that sign-off's driver (``BUFx2_ASAP7_75t_R``) gives the pin. The views give the insertion delay of any other edge.
 
@@ -118,46 +118,46 @@ The insertion delays below are those of the timing views, and the budget referen
      - budget reference, late (ps)
    * - SS
      - ``clk``
-     - 63.4
-     - 418.1
-     - 485.1
-     - 431.5
-     - 493.5
+     - 52.8
+     - 407.5
+     - 445.4
+     - 412.0
+     - 477.8
    * - SS
      - ``hclk``
-     - 15.9
-     - 126.3
-     - 135.0
-     - 120.4
-     - 140.4
+     - 13.2
+     - 130.0
+     - 138.7
+     - 126.2
+     - 147.8
    * - TT
      - ``clk``
-     - 40.2
-     - 294.9
-     - 352.0
-     - 312.6
-     - 356.3
+     - 33.7
+     - 291.6
+     - 325.2
+     - 296.9
+     - 343.8
    * - TT
      - ``hclk``
-     - 10.4
-     - 89.6
-     - 96.7
-     - 86.2
-     - 100.4
+     - 8.8
+     - 93.1
+     - 99.7
+     - 90.7
+     - 105.9
    * - FF
      - ``clk``
-     - 28.4
-     - 222.0
-     - 278.1
-     - 242.8
-     - 277.2
+     - 23.9
+     - 224.6
+     - 254.5
+     - 231.3
+     - 266.1
    * - FF
      - ``hclk``
-     - 7.6
-     - 68.5
-     - 75.1
-     - 66.8
-     - 77.5
+     - 6.5
+     - 72.1
+     - 77.8
+     - 70.6
+     - 82.0
 
 The shortest and longest insertion delays are the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` of the pin. They run to every sink of the clock, the protection tables' SRAMs and the banks' clock pins included, without derates.
 
@@ -196,7 +196,7 @@ Each port's budget is an input or output delay against the clock arrival at the 
 
 Sign-off drives every input with ``BUFx2_ASAP7_75t_R`` and loads every output with 5 fF. The core must drive each input at least as strongly, within the maximum input delay, and load each output with at most 5 fF.
 
-Hold at the inputs needs a minimum input delay of 0 ps against the early budget reference, with any driver. An input that changes no earlier than that arrival meets hold at every corner even with an ideal edge. The tightest input is ``scan_in[2]`` at FF, with 9.5 ps to spare on an ideal edge and 13.9 ps behind ``BUFx2_ASAP7_75t_R``. Any earlier change needs the core's own check against the views' hold arcs.
+Hold at the inputs needs a minimum input delay of 0 ps against the early budget reference, with any driver. An input that changes no earlier than that arrival meets hold at every corner even with an ideal edge. The tightest input is ``scan_in[2]`` at FF, with about 9 ps to spare on an ideal edge and 14.0 ps behind ``BUFx2_ASAP7_75t_R``. Any earlier change needs the core's own check against the views' hold arcs.
 
 ``rst_n``, ``hrst_n`` and ``pwr_sc_good`` are asynchronous inputs, and ``pwr_sc_on`` is sampled by the regulator without a clock. Inside the block each is bounded to one ``clk`` period, and so is ``scan_en`` into the ``hclk`` flops. Such a bound counts from or to a register without its clock latency, which a timing view cannot express, so the core must not time these ports as synchronous.
 
@@ -277,8 +277,8 @@ Scan is full scan with muxed scan flops. ``scan_mode`` high holds the clamps ope
      - top
      - ``clk``
      - ``VDD``
-     - 1,929 each
-     - inverted
+     - 1,932 each
+     - not inverted
    * - 2
      - top
      - ``hclk``
@@ -289,16 +289,16 @@ Scan is full scan with muxed scan flops. ``scan_mode`` high holds the clamps ope
      - bank b (0 to 3)
      - ``clk`` through the bank's clock gate
      - ``VDD_SC``
-     - 1,653
-     - inverted
+     - 1,790
+     - not inverted
    * - 4 + 2b
      - bank b (0 to 3)
      - ``clk`` through the bank's clock gate
      - ``VDD_SC``
-     - 1,654
+     - 1,790
      - not inverted
 
-The bank chains leave the banks through their clamps. Each chain ends on a register that reset sets, so ``scan_out`` is known once reset has acted.
+The polarities are those that the project's scan check measured on the layouts of run 12. The bank chains leave the banks through their clamps. Each chain ends on a register that reset sets, so ``scan_out`` is known once reset has acted.
 
 Power intent
 ------------
@@ -313,15 +313,11 @@ Known limits
 
    * - limit
      - effect for the chip
-   * - The views are of the layout before the change to two fill lines a bank, whose ``l2_req_id`` and ``l2_fill_id`` are 2 bits wide and name the bank alone.
-     - The interface specification's 3-bit ids come with the next layout of both levels. The L2 must keep the rules above for 3-bit ids.
    * - The timing views are of the functional mode.
      - Shift timing is covered by sign-off's reports only.
-   * - The views are written by the layout tool's timer, which computed one buffer on the ``ret_done`` path 6.3 ps faster than sign-off's timer at SS.
-     - The worst output setup reads 5.7 ps better through the SS view than in sign-off. The read-back holds every port path within 8 ps of sign-off.
-   * - The clock skew between the top's registers and the banks' port registers is 47.9 ps at SS, against the specification's 30 ps.
-     - None at the block's pins. It is an open item of the project.
+   * - The views are written by the layout tool's timer, which times the ``ret_done`` path faster than sign-off's timer at SS. The cause was not traced on this layout.
+     - The worst output setup (``ret_done``) reads 10.3 ps better through the SS view than in sign-off, over the read-back's 8 ps, so the core must time ``ret_done`` at SS with 10.3 ps of margin. The read-back holds every other port path within 8 ps of sign-off.
    * - The protection tables' SRAMs have a typical view only.
      - Their paths and their power are estimates, derated by 10%.
    * - The banks' timing views are written from the layout flow's parasitics.
-     - Paths out of a bank read about 10 ps worse through its views than flat at SS. Only the top's views serve the chip.
+     - Paths out of a bank read about 6 ps worse through its views than flat at SS. Only the top's views serve the chip.
