@@ -336,6 +336,8 @@ Not checked or not done
 
 - ``make signoff`` from a clean checkout and the release bars were not run
   on these commits.
+- ``make check-views`` fails on the top's SS view (``ret_done`` output
+  setup 10.3 ps better than sign-off, over 8 ps); its cause was not traced.
 - The order in which two waiting fills are installed is covered by the
   pipeline model only.
 - Sign-off's mutants check still lists the clamp-enable mutant, which only
