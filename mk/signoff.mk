@@ -85,7 +85,8 @@ handoff:
 	  TOP_VIEW_SDC=$(HANDOFF)/ssc_top/ssc_top_func.sdc TOP_VIEW_SPEF_SLOW=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
 	  TOP_VIEW_SPEF_TYPICAL=$(HANDOFF_TOP_SIGNOFF)/parasitics/TT.spef TOP_VIEW_SPEF_FAST=$(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef \
 	  TOP_BANK_LIB_SLOW=$(HANDOFF)/ssc_bank/ssc_bank_SS.lib TOP_BANK_LIB_TYPICAL=$(HANDOFF)/ssc_bank/ssc_bank_TT.lib \
-	  TOP_BANK_LIB_FAST=$(HANDOFF)/ssc_bank/ssc_bank_FF.lib
+	  TOP_BANK_LIB_FAST=$(HANDOFF)/ssc_bank/ssc_bank_FF.lib TOP_VIEW_REFERENCE_SLOW=$(HANDOFF)/ssc_top/sdc/ssc_top_func_SS.sdc \
+	  TOP_VIEW_REFERENCE_TYPICAL=$(HANDOFF)/ssc_top/sdc/ssc_top_func_TT.sdc TOP_VIEW_REFERENCE_FAST=$(HANDOFF)/ssc_top/sdc/ssc_top_func_FF.sdc
 	$(HANDOFF_GATHER) views --out $(HANDOFF) --name ssc_top --signoff $(HANDOFF_TOP_SIGNOFF) \
 	  --layout $(HANDOFF_TOP_LAYOUT).def --parasitics $(HANDOFF_TOP_SIGNOFF)/parasitics --lef $(HANDOFF_TOP_VIEWS)/ssc_top.lef \
 	  --liberty SS=$(HANDOFF_TOP_VIEWS)/ssc_top_slow.lib TT=$(HANDOFF_TOP_VIEWS)/ssc_top_typical.lib \

@@ -162,8 +162,14 @@ TOP_VIEW_SPEF_FAST ?= $(TOP_FINAL).spef
 # sign-off's port driver, as cell/pin
 TOP_VIEW_DRIVER := $(shell sed -n 's/^driver = "\(.*\)"/\1/p' signoff/ssc_top.limits.toml | head -1)/Y
 
+# Sign-off's constraints of each corner, once it has run, name the registers
+# that the port budgets count from (TOP_VIEW_REFERENCE_*).
+TOP_VIEW_REFERENCE_SLOW ?=
+TOP_VIEW_REFERENCE_TYPICAL ?=
+TOP_VIEW_REFERENCE_FAST ?=
+
 top_view = VIEW_CORNER=$(1) VIEW_LIBERTY='$(2) $(KIT_LIB)/fakeram_256x64.lib $(3)' VIEW_DB=$(TOP_VIEW_DB) \
-  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(4) VIEW_DIR=$(TOP_VIEWS) VIEW_DRIVER=$(TOP_VIEW_DRIVER) \
+  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(4) VIEW_DIR=$(TOP_VIEWS) VIEW_DRIVER=$(TOP_VIEW_DRIVER) VIEW_REFERENCE_SDC=$(5) \
   $(PNR_EXE) -threads $(NUM_CORES) -exit flow/ssc_top/views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 \
   || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
 
@@ -175,8 +181,8 @@ top-handoff:
 	  test -s $$file || { echo "top: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(TOP_VIEWS)
-	$(call top_view,slow,$(KIT_SS_LIBERTY),$(TOP_BANK_LIB_SLOW),$(TOP_VIEW_SPEF_SLOW))
-	$(call top_view,fast,$(KIT_FF_LIBERTY),$(TOP_BANK_LIB_FAST),$(TOP_VIEW_SPEF_FAST))
-	$(call top_view,typical,$(KIT_TT_LIBERTY),$(TOP_BANK_LIB_TYPICAL),$(TOP_VIEW_SPEF_TYPICAL))
+	$(call top_view,slow,$(KIT_SS_LIBERTY),$(TOP_BANK_LIB_SLOW),$(TOP_VIEW_SPEF_SLOW),$(TOP_VIEW_REFERENCE_SLOW))
+	$(call top_view,fast,$(KIT_FF_LIBERTY),$(TOP_BANK_LIB_FAST),$(TOP_VIEW_SPEF_FAST),$(TOP_VIEW_REFERENCE_FAST))
+	$(call top_view,typical,$(KIT_TT_LIBERTY),$(TOP_BANK_LIB_TYPICAL),$(TOP_VIEW_SPEF_TYPICAL),$(TOP_VIEW_REFERENCE_TYPICAL))
 	@grep -H "^worst\|^port" $(TOP_VIEWS)/ssc_top_*.budgets.tsv
 	@ls $(TOP_VIEWS)/ssc_top.lef $(TOP_VIEWS)/ssc_top_*.lib

@@ -51,8 +51,15 @@ foreach {check side} {setup max hold min} {
 }
 
 # registers that the port budgets count from
+# Sign-off's constraints, where given, name the registers that it picked: the
+# pick goes by the mean of early and late arrival, and registers alike in that
+# differ by some picoseconds in their late arrival, which output setup reads.
 write_sdc -no_timestamp $out/ssc_top_$corner.session.sdc
-set constraints [open $out/ssc_top_$corner.session.sdc]
+set references $out/ssc_top_$corner.session.sdc
+if {[info exists ::env(VIEW_REFERENCE_SDC)] && $::env(VIEW_REFERENCE_SDC) ne ""} {
+  set references $::env(VIEW_REFERENCE_SDC)
+}
+set constraints [open $references]
 set seen {}
 foreach line [split [read $constraints] \n] {
   if {![regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} continue
