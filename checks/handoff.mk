@@ -23,10 +23,11 @@ check-views-bad: check-bank-views-bad check-top-views-bad
 # setup and hold are held against sign-off's own. The tolerance covers the
 # layout tool's delay calculation, by which the view is written: on the run 11
 # top it read one buffer of the ret_done path 6.3 ps faster than sign-off's
-# timer at SS. On run 12 the gap is 8.4 ps, and its cause was traced: sign-off's
+# timer at SS. On run 12 the gap was 8.4 ps, and its cause was traced: sign-off's
 # timer carries the 252 ps slew of a net held at 1 by scan_mode's case analysis
 # through a NAND2 input into the NAND2's output slew (57 ps, against 16 ps from
-# the switching input alone), which the layout tool's timer does not.
+# the switching input alone), which the layout tool's timer does not. The
+# views are therefore written with scan_mode free.
 READBACK_TOP_TOLERANCE_PS := 8
 READBACK_TOP_LEF ?= $(READBACK_HANDOFF)/ssc_top/ssc_top.lef
 READBACK_TOP_LIB_SS ?= $(READBACK_HANDOFF)/ssc_top/ssc_top_SS.lib

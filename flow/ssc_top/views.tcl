@@ -27,7 +27,17 @@ set_propagated_clock [all_clocks]
 # keeps each net's reduced model from then on until the SPEF is read again.
 read_spef $::env(VIEW_SPEF)
 
+# scan_mode free while the model is written
+# Sign-off's timer carries the slew of a net that case analysis holds constant
+# into the output slew of the gate that it enters; the layout tool's timer
+# does not. With scan_mode held at 0, a NAND2 on the ret_done path fed by a
+# net that scan_mode holds at 1 (252 ps of slew at SS) gave the view 8.4 ps
+# less delay than sign-off read. Left free, every arc takes the worst slew, so
+# the view is no faster than sign-off; arcs that only scan_mode opens are
+# static in operation, and the core holds scan_mode itself.
+unset_case_analysis [get_ports scan_mode]
 write_timing_model -library_name ssc_top_$corner $out/ssc_top_$corner.lib
+set_case_analysis 0 [get_ports scan_mode]
 
 # sign-off's driver on every input
 # Once the model is written, the session is timed as sign-off times the top,
