@@ -1,4 +1,4 @@
-EXIT_DIR ?= /var/cache/kirkenes/exit
+EXIT_DIR ?= build/exit
 EXIT_ROWS := $(EXIT_DIR)/rows
 
 # layouts and sign-off runs under judgement
