@@ -366,7 +366,7 @@ The SRAM and table clock pins are hung on the register tree after it is built, b
 
 The top's tree balances each bank's clock pin by the longest clock-tree path of the bank's timing view. The timing model writes that path as the latency to the bank's latest clock sink, an SRAM clock pin, which at SS is about 35 ps longer than the mean latency to the bank's port registers, so the banks were clocked early. The bank's view script therefore rewrites that table with the mean latency of the port registers, at each input slew of the table. The tree builder then lines each bank up with the latest of the top's registers rather than their mean, which leaves the banks' port registers about 8 ps after the top's mean at SS.
 
-The project's flat clock check (``make check-clock-levels``) measures both targets across the levels. Run 12 gives its figures.
+The project's flat clock check (``make check-clock-levels``) measures both targets across the levels. Run 12 and the release build (run 13) give its figures.
 Protocol models
 ---------------
 
