@@ -168,10 +168,28 @@ the router's markers, and the deck's result follows in brackets.
      - 0
      - 0 (deck passed)
      - 48,534 (64.3%)
+   * - `13 <13_release.rst>`_
+     - ssc_bank, release build from a clean checkout, layout of run 12
+     - whole sign-off run and release bars, PASS
+     - 0 (+96.8 worst slack)
+     - 0
+     - +13.3
+     - 0
+     - 0 (deck passed)
+     - 5,821 (55.8%)
+   * - `13 <13_release.rst>`_
+     - ssc_top, release build from a clean checkout, layout of run 12
+     - whole sign-off run and release bars, PASS
+     - 0 (+58.4 worst slack)
+     - 0
+     - +13.8
+     - 0
+     - 0 (deck passed)
+     - 48,534 (64.3%)
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 from the whole runs of record 12 (commit 2806654), and later whole runs are
-held to it within 2%.
+held to it within 2%; the release runs of record 13 matched it.
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
