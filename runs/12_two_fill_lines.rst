@@ -249,7 +249,7 @@ Cell counts
 -----------
 
 The planned sizes are what synthesis gives at ``SETS`` = 64 (specification,
-Cell counts); the locked ``cells`` limits are ceilings at twice the
+Cell counts); the specification's ``cells`` limits for sign-off are ceilings at twice the
 requirements' estimates.
 
 .. list-table::
