@@ -358,7 +358,7 @@ Scan (``scan_``)
 Ordering
 --------
 
-A load hit returns 6 cycles after the edge that accepts it: ``ldN_rvalid`` is high in the sixth cycle after acceptance, with ``ldN_rready`` high. A store to the same word in an earlier cycle, and any other request to a different bank, is no conflict and adds no delay. A miss, a full return path, a held writeback and a busy bank are conflicts, and the load then returns later. A bank may have two misses outstanding to the L2, when the request behind a miss also misses, in another set that has a line to spare, and no commit or rollback waits in the bank. Each of the two then waits only for its own fill and the fills ahead of it in arrival order, and a bank still performs and answers its requests in acceptance order. A bank is busy for one cycle when both write-buffer entries wait for data macros and the store ahead of the next access writes a copy, in either way, that the next access reads or that an entry waits for. If a second such stall comes before the requests held back by the first have drained, the bank's input queue fills, and the bank then takes no access for two more cycles while its ``ready`` returns.
+A load hit returns 6 cycles after the edge that accepts it: ``ldN_rvalid`` is high in the sixth cycle after acceptance, with ``ldN_rready`` high. A store to the same word in an earlier cycle, and any other request to a different bank, is no conflict and adds no delay. A miss, a full return path, a held writeback and a busy bank are conflicts, and the load then returns later. A bank may have two misses outstanding to the L2, when the request behind a miss also misses, in another set that has a line to spare, and no commit or rollback waits in the bank. Each of the two then waits only for its own fill and the fills ahead of it in arrival order, and a bank still performs and answers its requests in acceptance order. A bank is busy for one cycle when both write-buffer entries wait for data macros and the store ahead of the next access writes a copy, in either way, that the next access reads or that an entry waits for. A bank's input queue and its ``ready`` keep it supplied: a bank with a request for it at every port takes an access at every edge except a write-buffer stall, a miss and its replay, a commit or rollback, a flush and reset (the specification, Bank pipeline rules).
 
 Requests accepted at one edge are ordered commit or rollback first, then ``st0``, ``st1``, ``ld0``, ``ld1``. Every bank performs its requests in that order. A load returns the data written by every store ordered before it, and by none ordered after it.
 
@@ -538,7 +538,7 @@ Bank partition ports
    * - ``req_ready``
      - out
      - 1
-     - the bank accepts the requests that arrive in the two cycles after the edge at which this output falls
+     - the bank accepts the requests that arrive in the two cycles after the edge at which this output falls; a request let in by this output arrives at the third edge after it, and the output is high after an edge only if the bank can hold every request that the output's last three values and this one let in
    * - ``rgn_commit``
      - in
      - 1

@@ -133,6 +133,18 @@ The write buffer has two entries, each holding a merged word with its way, copy 
 
 A commit or rollback takes effect at the end of the first cycle in which it is held in the bank and no request older than it is in B1, waits in the queue or waits for replay. It is ordered after the request in B2 and ahead of the request in B1. The top sends a commit or rollback only when every older store has its verdict, so a region command never meets an older store in the bank.
 
+The input queue and ``req_ready``. A bank takes its requests into the boundary register and a queue of four entries behind it. With the queue full, the boundary register keeps the last request, so a bank holds five requests at most. The top registers ``req_ready`` once and grants a bank a request only in a cycle in which that register is high, so a request reaches the boundary register at the third edge after the edge at which ``req_ready`` rose for it: the top's register takes ``req_ready`` at the first, the grant is registered at the bank boundary at the second, and the bank's boundary register takes the request at the third. After ``req_ready`` falls at an edge, requests can still arrive at the next two edges and none at the third. The bank counts the requests that may still arrive as the number of the last three edges at which ``req_ready`` was high (two history flops beside the ``req_ready`` flop), and sets ``req_ready`` at an edge only when the requests held after that edge, those that may still arrive and one more fit in the five places. ``req_ready`` is low while a flush is requested and through reset.
+
+Under saturation the top sends a request at every edge that ``req_ready`` allows, so every counted request comes. When ``req_ready`` is low after an edge, the held and counted requests are five or more, and the bank can take at most one of them at each of the next three edges, so at least two are left when the first request that a new ``req_ready`` allows can arrive. A saturated bank therefore takes an access at every edge except these:
+
+* the write-buffer stall of the rule above: one edge, only when the writes of earlier stores fill both write-buffer entries, taken as the second cycle that the requirements' throughput item allows a store that reads and writes the same copy;
+* a miss, from the edge at which B2 finds it until its replay, and the replay edge itself, which takes no request from the queue;
+* a commit or rollback, which waits until no older request is held and is followed by the requests that the top held back behind it;
+* a flush, and reset, during which ``req_ready`` is low;
+* an edge at which the top has no request for the bank (no port holds one, or the oldest one is a faulting store, which the top does not send).
+
+The rule replaces the release 1.0 rule, which raised ``req_ready`` only when at most one request was left in the queue after the edge and did not count the requests on their way. With every port saturating one bank, a second write-buffer stall before the backlog of the first had drained filled the queue, and the bank then took no access for two cycles while ``req_ready`` returned.
+
 A line's dirty bit is set by the commit that makes one of its words committed. A rollback leaves the dirty bit as it was.
 
 Misses

@@ -158,18 +158,28 @@ module ssc_bank_queue
     end
   end
 
-  // ready, with room for the three requests that may arrive once it is high
-  logic [2:0] remaining;
+  // ready, with room for every request that may still arrive
+  // A request arrives at the third edge after the edge that raised the ready that let it in, so
+  // the ready values of the last three edges count the requests already on their way, and ready
+  // rises for a fourth only if the queue and the boundary register (five places) can take them
+  // all. Under saturation every counted request comes, so the queue never runs dry while ready
+  // returns (specification, Bank pipeline; interface specification, Ordering).
+  logic [3:0] remaining;
+  logic [3:0] in_flight;
+  logic [1:0] ready_history;
   logic [1:0] low_cycles;
 
-  assign remaining = count + {2'b00, arrival_valid} - {2'b00, take};
+  assign remaining = 4'(count) + {3'b000, arrival_valid} - {3'b000, take};
+  assign in_flight = {3'b000, req_ready} + {3'b000, ready_history[0]} + {3'b000, ready_history[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
+      ready_history <= 2'b00;
       low_cycles <= 2'd0;
     end else begin
-      req_ready <= !flush && (remaining <= 3'd1);
+      req_ready <= !flush && (remaining + in_flight <= 4'd4);
+      ready_history <= {ready_history[0], req_ready};
       if (req_ready) begin
         low_cycles <= 2'd0;
       end else if (low_cycles != 2'd2) begin
