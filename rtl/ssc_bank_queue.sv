@@ -158,19 +158,18 @@ module ssc_bank_queue
     end
   end
 
-  // ready, with room for every request that may still arrive
-  // A request arrives at the third edge after the edge that raised the ready that let it in, so
-  // the ready values of the last three edges count the requests already on their way, and ready
-  // rises for a fourth only if the queue and the boundary register (five places) can take them
-  // all. Under saturation every counted request comes, so the queue never runs dry while ready
-  // returns (specification, Bank pipeline; interface specification, Ordering).
-  logic [3:0] remaining;
+  // ready, with room for every request on its way
+  // A request arrives at the third edge after the ready that let it in, so the last three
+  // values of ready count the requests to come. Ready rises only if the five places (queue
+  // and boundary register) can take those and one more. Take arrives late in the cycle and
+  // only selects between two bounds.
   logic [3:0] in_flight;
+  logic [3:0] expected;
   logic [1:0] ready_history;
   logic [1:0] low_cycles;
 
-  assign remaining = 4'(count) + {3'b000, arrival_valid} - {3'b000, take};
   assign in_flight = {3'b000, req_ready} + {3'b000, ready_history[0]} + {3'b000, ready_history[1]};
+  assign expected = 4'(count) + {3'b000, arrival_valid} + in_flight;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,7 +177,7 @@ module ssc_bank_queue
       ready_history <= 2'b00;
       low_cycles <= 2'd0;
     end else begin
-      req_ready <= !flush && (remaining + in_flight <= 4'd4);
+      req_ready <= !flush && ((expected <= 4'd4) || (take && (expected == 4'd5)));
       ready_history <= {ready_history[0], req_ready};
       if (req_ready) begin
         low_cycles <= 2'd0;
