@@ -83,3 +83,7 @@ TOP_TOOL_HOOK := $(CURDIR)/tools/top_route.tcl
 
 # top repair on routed wires: the layout tool's own command, sourced by the detailed route hook
 TOP_ROUTED_HOOK := $(CURDIR)/tools/top_routed.tcl
+
+# ECO hooks: the functional patch and the repair on routed wires use the layout tool's own commands
+ECO_PATCH_HOOK := $(CURDIR)/tools/eco_patch.tcl
+ECO_REPAIR_HOOK := $(CURDIR)/tools/eco_repair.tcl
