@@ -23,6 +23,12 @@ TOP_MACRO_LIBERTY := $(KIT_LIB)/fakeram_256x64.lib
 BANK_WORK := $(CURDIR)/build/ssc_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/ssc_bank/base
 BANK_NETLIST := build/synth/ssc_bank/ssc_bank.v
+
+# Release 1.1's layouts: the bank's ECO of release 1.0 and the top of release 1.0,
+# frozen (mk/eco.mk). A new implementation of either level takes its flow's own
+# result instead, as BANK_FINAL=$(BANK_RESULTS)/6_final or TOP_FINAL=....
+BANK_FINAL ?= $(BANK_WORK)/results/asap7/ssc_bank/eco/6_final
+TOP_FINAL ?= $(CURDIR)/build/ssc_top/results/asap7/ssc_top/frozen/6_final
 TOP_NETLIST := build/synth/ssc_top/ssc_top.v
 
 .PHONY: all synth bank-place bank-equivalence bank-views bank-handoff ci ci-function ci-bank-place ci-equivalence ci-early ci-floorplan bank-picture clean-bank
@@ -37,6 +43,7 @@ include tools/tools.mk
 -include tb/rules.mk
 -include checks/rules.mk
 include mk/signoff.mk
+include mk/eco.mk
 -include checks/exit.mk
 -include checks/handoff.mk
 
@@ -165,12 +172,11 @@ ci-floorplan: bank-place
 # the port driver, against the routed bank's SPEF. Port shapes of the GDS are
 # copied onto drawn metal so that the top's wires land on them.
 BANK_VIEWS := $(BANK_WORK)/views
-BANK_FINAL := $(BANK_RESULTS)/6_final
 bank_view = VIEW_CORNER=$(1) VIEW_LIBERTY='$(2) $(BANK_MACRO_LIBERTY)' VIEW_DB=$(BANK_FINAL).odb \
   VIEW_SDC=constraints/ssc_bank_func.sdc VIEW_SPEF=$(BANK_FINAL).spef VIEW_DIR=$(BANK_VIEWS) \
   $(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_VIEWS)/$(1).log 2>&1 || { tail -20 $(BANK_VIEWS)/$(1).log; exit 1; }
 
-bank-handoff: bank-final
+bank-handoff: bank-eco
 	@mkdir -p $(BANK_VIEWS)
 	klayout -zz -rd source=$(BANK_FINAL).gds -rd target=$(BANK_VIEWS)/ssc_bank.gds \
 	  -r flow/common/pin_metal.py > $(BANK_VIEWS)/gds.log 2>&1 || { tail -20 $(BANK_VIEWS)/gds.log; exit 1; }

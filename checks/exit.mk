@@ -2,11 +2,11 @@ EXIT_DIR ?= build/exit
 EXIT_ROWS := $(EXIT_DIR)/rows
 
 # layouts and sign-off runs under judgement
-EXIT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-EXIT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
-EXIT_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
-EXIT_BANK_DEF ?= $(BANK_RESULTS)/6_final.def
-EXIT_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+EXIT_TOP_NETLIST ?= $(TOP_FINAL).v
+EXIT_BANK_NETLIST ?= $(BANK_FINAL).v
+EXIT_TOP_DEF ?= $(TOP_FINAL).def
+EXIT_BANK_DEF ?= $(BANK_FINAL).def
+EXIT_TOP_GDS ?= $(TOP_FINAL).gds
 EXIT_BANK_GDS ?= $(TOP_BANK_GDS)
 EXIT_BANK_LEF ?= $(TOP_BANK_LEF)
 EXIT_BUMPS ?= $(TOP_BUMPS)

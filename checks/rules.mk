@@ -152,10 +152,9 @@ check-scan-bad: $(CHECKS_BANK_PLACED) $(CHECKS_CELLS)
 # whole or with --only slack.
 CROSS_BANK_SIGNOFF ?= build/signoff/ssc_bank
 CROSS_TOP_SIGNOFF ?= build/signoff/ssc_top
-CROSS_TOP_RESULTS ?= build/ssc_top/results/asap7/ssc_top/base
-CROSS_BANK_DEF ?= $(BANK_RESULTS)/6_final.def
-CROSS_TOP_DEF ?= $(CROSS_TOP_RESULTS)/6_final.def
-CROSS_TOP_GDS ?= $(CROSS_TOP_RESULTS)/6_final.gds
+CROSS_BANK_DEF ?= $(BANK_FINAL).def
+CROSS_TOP_DEF ?= $(TOP_FINAL).def
+CROSS_TOP_GDS ?= $(TOP_FINAL).gds
 CROSS_BANK_GDS ?= build/ssc_bank/views/ssc_bank.gds
 CROSS_BANK_VIEW_SS ?= build/ssc_bank/views/ssc_bank_slow.lib
 CROSS_BANK_VIEW_FF ?= build/ssc_bank/views/ssc_bank_fast.lib

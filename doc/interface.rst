@@ -358,7 +358,7 @@ Scan (``scan_``)
 Ordering
 --------
 
-A load hit returns 6 cycles after the edge that accepts it: ``ldN_rvalid`` is high in the sixth cycle after acceptance, with ``ldN_rready`` high. A store to the same word in an earlier cycle, and any other request to a different bank, is no conflict and adds no delay. A miss, a full return path, a held writeback and a busy bank are conflicts, and the load then returns later. A bank may have two misses outstanding to the L2, when the request behind a miss also misses, in another set that has a line to spare, and no commit or rollback waits in the bank. Each of the two then waits only for its own fill and the fills ahead of it in arrival order, and a bank still performs and answers its requests in acceptance order. A bank is busy for one cycle when both write-buffer entries wait for data macros and the store ahead of the next access writes a copy, in either way, that the next access reads or that an entry waits for. A bank's input queue and its ``ready`` keep it supplied: a bank with a request for it at every port takes an access at every edge except a write-buffer stall, a miss and its replay, a commit or rollback, a flush and reset (the specification, Bank pipeline rules).
+A load hit returns 6 cycles after the edge that accepts it: ``ldN_rvalid`` is high in the sixth cycle after acceptance, with ``ldN_rready`` high. A store to the same word in an earlier cycle, and any other request to a different bank, is no conflict and adds no delay. A miss, a full return path, a held writeback and a busy bank are conflicts, and the load then returns later. A bank may have two misses outstanding to the L2, when the request behind a miss also misses, in another set that has a line to spare, and no commit or rollback waits in the bank. Each of the two then waits only for its own fill and the fills ahead of it in arrival order, and a bank still performs and answers its requests in acceptance order. A bank is busy for one cycle when both write-buffer entries wait for data macros and the store ahead of the next access writes a copy, in either way, that the next access reads or that an entry waits for. A bank's input queue and its ``ready`` keep it supplied: a bank that the top sends a request at every edge that its ``ready`` allows takes an access at every edge except a write-buffer stall, a miss until its replay, answer or drop, a commit or rollback, a flush and reset (the specification, Bank pipeline rules, lists them with the edges that the top leaves empty).
 
 Requests accepted at one edge are ordered commit or rollback first, then ``st0``, ``st1``, ``ld0``, ``ld1``. Every bank performs its requests in that order. A load returns the data written by every store ordered before it, and by none ordered after it.
 

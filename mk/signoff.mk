@@ -4,9 +4,9 @@ SIGNOFF_LOGS := build/signoff
 SIGNOFF_CHECKS := checks checks-layout
 
 # designs under the project's checks: the final layouts of both levels
-SIGNOFF_CHECK_INPUTS = CHECKS_TOP_NETLIST=$(TOP_RESULTS)/6_final.v CHECKS_TOP_PLACED=$(TOP_RESULTS)/6_final.v \
-  CHECKS_BANK_NETLIST=$(BANK_RESULTS)/6_final.v CHECKS_BANK_PLACED=$(BANK_RESULTS)/6_final.v \
-  CHECKS_VT_BANK=$(BANK_RESULTS)/6_final.def CHECKS_VT_TOP=$(TOP_RESULTS)/6_final.def \
+SIGNOFF_CHECK_INPUTS = CHECKS_TOP_NETLIST=$(TOP_FINAL).v CHECKS_TOP_PLACED=$(TOP_FINAL).v \
+  CHECKS_BANK_NETLIST=$(BANK_FINAL).v CHECKS_BANK_PLACED=$(BANK_FINAL).v \
+  CHECKS_VT_BANK=$(BANK_FINAL).def CHECKS_VT_TOP=$(TOP_FINAL).def \
   CROSS_BANK_SIGNOFF=$(SIGNOFF_LOGS)/ssc_bank CROSS_TOP_SIGNOFF=$(SIGNOFF_LOGS)/ssc_top
 
 .PHONY: signoff signoff-build signoff-levels signoff-checks signoff-clean handoff
@@ -25,11 +25,12 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# both levels to GDS, the bank with its views first, since the top is built on them
+# both levels to GDS: release 1.0 from its tag, the bank's ECO with its views,
+# and the frozen top with its GDS merged again around the new bank
 signoff-build:
 	@if [ "$(SIGNOFF_FRESH)" = 1 ]; then $(MAKE) --no-print-directory signoff-clean; fi
 	$(MAKE) --no-print-directory bank-handoff
-	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-frozen
 	$(MAKE) --no-print-directory top-handoff
 
 signoff-clean: clean-bank top-clean
@@ -66,8 +67,8 @@ HANDOFF ?= build/handoff
 HANDOFF_TOP_VIEWS ?= build/handoff_views
 HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_LOGS)/ssc_top
 HANDOFF_BANK_SIGNOFF ?= $(SIGNOFF_LOGS)/ssc_bank
-HANDOFF_TOP_LAYOUT ?= $(TOP_RESULTS)/6_final
-HANDOFF_BANK_LAYOUT ?= $(BANK_RESULTS)/6_final
+HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
+HANDOFF_BANK_LAYOUT ?= $(BANK_FINAL)
 HANDOFF_BANK_VIEWS ?= build/ssc_bank/views
 HANDOFF_GATHER := python3 checks/handoff_gather.py
 

@@ -87,7 +87,12 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
+# Release 1.1 keeps release 1.0's top whole: netlist, placement, tree, wires,
+# pins and outline. Only its GDS is merged again around the bank's new GDS
+# (make top-frozen, which checks the DEF against release 1.0's digest), so
+# the level has no [frozen] section: its start and final layout are one file.
 [files]
-synth = "build/synth/ssc_top/ssc_top.v"
-def = "build/ssc_top/results/asap7/ssc_top/base/6_final.def"
-gds = "build/ssc_top/results/asap7/ssc_top/base/6_final.gds"
+synth = "build/release_1_0/src/build/synth/ssc_top/ssc_top.v"
+def = "build/ssc_top/results/asap7/ssc_top/frozen/6_final.def"
+gds = "build/ssc_top/results/asap7/ssc_top/frozen/6_final.gds"
+

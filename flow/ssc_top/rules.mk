@@ -121,8 +121,8 @@ top-gds: $(TOP_MERGE_GDS)
 
 # picture of the routed top, drawn by OpenROAD's viewer from the DEF
 top-picture:
-	@test -f $(TOP_RESULTS)/6_final.def || { echo "top: no routed design; run make top-route first"; exit 1; }
-	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_OUT=$(CURDIR)/$(TOP_PICTURE) PICTURE_LEFS='$(TOP_LEFS)' \
+	@test -f $(TOP_FINAL).def || { echo "top: no routed design $(TOP_FINAL).def"; exit 1; }
+	PICTURE_DEF=$(TOP_FINAL).def PICTURE_OUT=$(CURDIR)/$(TOP_PICTURE) PICTURE_LEFS='$(TOP_LEFS)' \
 	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/ssc_top/picture.tcl > $(TOP_WORK)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/picture.log; exit 1; }
 	@test -s $(TOP_PICTURE)
@@ -151,7 +151,6 @@ top-clean:
 # the same corner. Sign-off's parasitics and the SDC that it read go in through
 # TOP_VIEW_SPEF_* and TOP_VIEW_SDC; the flow's own serve until sign-off has run.
 TOP_VIEWS ?= $(TOP_WORK)/views
-TOP_FINAL := $(TOP_RESULTS)/6_final
 TOP_BANK_LIB_TYPICAL ?= $(CURDIR)/build/ssc_bank/views/ssc_bank_typical.lib
 TOP_VIEW_DB ?= $(TOP_FINAL).odb
 TOP_VIEW_SDC ?= constraints/ssc_top_func.sdc
@@ -175,7 +174,7 @@ top_view = VIEW_CORNER=$(1) VIEW_LIBERTY='$(2) $(KIT_LIB)/fakeram_256x64.lib $(3
 
 .PHONY: top-handoff
 top-handoff:
-	@test -f $(TOP_VIEW_DB) || { echo "top: no routed design $(TOP_VIEW_DB); run make top-route first"; exit 1; }
+	@test -f $(TOP_VIEW_DB) || { echo "top: no routed design $(TOP_VIEW_DB); run make top-frozen or top-route first"; exit 1; }
 	@for file in $(TOP_VIEW_SDC) $(TOP_VIEW_SPEF_SLOW) $(TOP_VIEW_SPEF_TYPICAL) $(TOP_VIEW_SPEF_FAST) \
 	  $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_TYPICAL) $(TOP_BANK_LIB_FAST); do \
 	  test -s $$file || { echo "top: $$file is missing"; exit 1; }; \

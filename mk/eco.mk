@@ -1,0 +1,98 @@
+# release 1.1: functional ECO on the release 1.0 layouts
+# The start is rebuilt from the tag in a folder of its own, and its final DEF
+# and GDS must match the digests that release 1.0 recorded.
+ECO_TAG := v1.0
+ECO_START := build/release_1_0
+ECO_START_BUILD := $(ECO_START)/src/build
+ECO_START_DIGESTS := flow/eco/release_1_0.sha256
+ECO_START_BANK := $(ECO_START_BUILD)/ssc_bank/results/asap7/ssc_bank/base/6_final
+ECO_START_TOP := $(ECO_START_BUILD)/ssc_top/results/asap7/ssc_top/base/6_final
+
+.PHONY: eco-start eco-start-check
+
+# release 1.0 from its tag, to routed databases of both levels
+eco-start:
+	@git rev-parse -q --verify refs/tags/$(ECO_TAG) > /dev/null || { echo "eco: tag $(ECO_TAG) is missing; the start cannot be rebuilt"; exit 1; }
+	@if [ -f $(ECO_START)/commit ] && [ "$$(cat $(ECO_START)/commit)" = "$$(git rev-parse $(ECO_TAG)^{commit})" ] \
+	  && $(MAKE) --no-print-directory -s eco-start-check > /dev/null 2>&1; then \
+	  echo "eco: start of $(ECO_TAG) already built and matching"; exit 0; fi; \
+	rm -rf $(ECO_START) && mkdir -p $(ECO_START)/src && \
+	git archive $(ECO_TAG) | tar -x -C $(ECO_START)/src && \
+	git rev-parse $(ECO_TAG)^{commit} > $(ECO_START)/commit && \
+	echo "eco: building $(ECO_TAG) ($$(cut -c1-7 $(ECO_START)/commit)) in $(ECO_START)" && \
+	$(MAKE) --no-print-directory -C $(ECO_START)/src bank-handoff top-route FLOW_HOME=$(FLOW_HOME) \
+	  > $(ECO_START)/build.log 2>&1 || { tail -30 $(ECO_START)/build.log; exit 1; }
+	$(MAKE) --no-print-directory eco-start-check
+
+# the rebuilt start against the recorded digests
+eco-start-check:
+	@test -f $(ECO_START_DIGESTS) || { echo "eco: $(ECO_START_DIGESTS) is missing"; exit 1; }
+	@status=0; \
+	while read -r expected kind file; do \
+	  path=$(ECO_START_BUILD)/$$file; \
+	  if [ ! -f $$path ]; then echo "eco: $$path is missing"; status=1; continue; fi; \
+	  case $$kind in \
+	    def) actual=$$(sha256sum < $$path | cut -c1-64) ;; \
+	    gds) actual=$$(python3 scripts/gds_digest.py $$path | cut -c1-64) ;; \
+	    *) echo "eco: unknown digest kind $$kind"; status=1; continue ;; \
+	  esac; \
+	  if [ "$$actual" = "$$expected" ]; then echo "eco: $$file matches $(ECO_TAG)"; \
+	  else echo "eco: $$file differs from $(ECO_TAG) ($$actual, recorded $$expected)"; status=1; fi; \
+	done < $(ECO_START_DIGESTS); \
+	exit $$status
+
+# bank ECO
+# The changed RTL is synthesized as usual, and the patch takes from that
+# netlist only what differs in function from the start. Each step reads the
+# database of the one before, and every step runs again on each call, since
+# the whole patch takes about a minute.
+BANK_ECO_DIR := $(BANK_WORK)/results/asap7/ssc_bank/eco
+BANK_ECO_LOGS := $(BANK_WORK)/logs/asap7/ssc_bank/eco
+BANK_ECO_ENV = ECO_FLOW_DIR=$(CURDIR)/flow/ssc_bank/eco ECO_OUT=$(BANK_ECO_DIR) \
+  ECO_LEFS='$(BANK_LEFS)' ECO_LIBERTY='$(KIT_SS_LIBERTY) $(BANK_MACRO_LIBERTY)' \
+  ECO_SLOW_LIBERTY='$(KIT_SS_LIBERTY) $(BANK_MACRO_LIBERTY)' ECO_FAST_LIBERTY='$(KIT_FF_LIBERTY) $(BANK_MACRO_LIBERTY)' \
+  ECO_SDC=$(CURDIR)/$(ECO_START_BANK).sdc ECO_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+  ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  ECO_PATCH_HOOK=$(ECO_PATCH_HOOK) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK)
+bank_eco_step = $(BANK_ECO_ENV) $(3) ECO_IN=$(2) $(PNR_EXE) -threads $(NUM_CORES) -exit flow/ssc_bank/eco/$(1).tcl \
+  > $(BANK_ECO_LOGS)/eco_$(1).log 2>&1 || { tail -20 $(BANK_ECO_LOGS)/eco_$(1).log; exit 1; }
+
+.PHONY: bank-eco
+bank-eco: eco-start $(BANK_NETLIST)
+	@rm -rf $(BANK_ECO_DIR) $(BANK_ECO_LOGS) && mkdir -p $(BANK_ECO_DIR) $(BANK_ECO_LOGS)
+	$(BANK_ECO_ENV) ECO_NETLIST=$(CURDIR)/$(BANK_NETLIST) ECO_CHAINS=$(CURDIR)/$(dir $(ECO_START_BANK))scan_chains.txt \
+	  ECO_TARGET=$(BANK_ECO_DIR)/target.v $(PNR_EXE) -exit flow/ssc_bank/eco/target.tcl \
+	  > $(BANK_ECO_LOGS)/eco_target.log 2>&1 || { tail -20 $(BANK_ECO_LOGS)/eco_target.log; exit 1; }
+	$(call bank_eco_step,patch,$(CURDIR)/$(ECO_START_BANK).odb,ECO_TARGET=$(BANK_ECO_DIR)/target.v)
+	$(call bank_eco_step,route,$(BANK_ECO_DIR)/eco_1_patch.odb)
+	$(call bank_eco_step,repair,$(BANK_ECO_DIR)/eco_2_route.odb)
+	fills=$$($(BANK_FLOW) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p'); test -n "$$fills" && \
+	$(call bank_eco_step,fill,$(BANK_ECO_DIR)/eco_3_repair.odb,ECO_FILL_CELLS="$$fills")
+	@grep -h "^patch: [0-9]\|^place: [0-9]\|^stitch: \|^route: [0-9]\|^repair: \|^worst slack" $(BANK_ECO_LOGS)/eco_*.log
+	$(BANK_FLOW) FLOW_VARIANT=eco do-finish do-gds > $(BANK_ECO_LOGS)/finish.log 2>&1 || { tail -30 $(BANK_ECO_LOGS)/finish.log; exit 1; }
+	@ls -l $(BANK_ECO_DIR)/6_final.def $(BANK_ECO_DIR)/6_final.gds
+
+# frozen top
+# The top's netlist, placement, tree, wires, pins and outline are release
+# 1.0's. Only its GDS is merged again, around the bank's new GDS.
+TOP_FROZEN_DIR := $(TOP_WORK)/results/asap7/ssc_top/frozen
+
+.PHONY: top-frozen
+top-frozen: eco-start $(TOP_MERGE_GDS)
+	@rm -rf $(TOP_FROZEN_DIR) $(TOP_WORK)/logs/asap7/ssc_top/frozen && mkdir -p $(TOP_FROZEN_DIR) $(TOP_WORK)/logs/asap7/ssc_top/frozen
+	cp $(addprefix $(ECO_START_TOP).,odb def v sdc spef) $(TOP_FROZEN_DIR)/
+	$(TOP_FLOW) FLOW_VARIANT=frozen do-gds > $(TOP_WORK)/frozen_gds.log 2>&1 || { tail -30 $(TOP_WORK)/frozen_gds.log; exit 1; }
+	@grep -h "ERROR\|orphan" $(TOP_WORK)/logs/asap7/ssc_top/frozen/6_1_merge.log || true
+	@cmp -s $(ECO_START_TOP).def $(TOP_FINAL).def || { echo "top: $(TOP_FINAL).def differs from release 1.0"; exit 1; }
+	@ls -l $(TOP_FINAL).def $(TOP_FINAL).gds
+
+# the start check, seen to fail on a changed digest and on a cut GDS
+.PHONY: eco-start-check-bad
+eco-start-check-bad:
+	@mkdir -p build/eco_bad
+	sed '1s/^./0/' $(ECO_START_DIGESTS) | sed '1s/^00/11/' > build/eco_bad/digests.sha256
+	$(MAKE) --no-print-directory eco-start-check ECO_START_DIGESTS=build/eco_bad/digests.sha256 > build/eco_bad/digest.log 2>&1; \
+	  test $$? -ne 0 && grep -q "differs from" build/eco_bad/digest.log && echo "eco-start-check: fails on a changed digest, as it must"
+	head -c 100000 $(ECO_START_BANK).gds > build/eco_bad/cut.gds
+	! python3 scripts/gds_digest.py build/eco_bad/cut.gds > build/eco_bad/cut.log 2>&1 && grep -q "truncated\|bad record\|no ENDLIB" build/eco_bad/cut.log \
+	  && echo "gds digest: fails on a cut GDS, as it must"
