@@ -71,7 +71,8 @@
       "+test=directed",
       "+test=writeback_hazard",
       "+test=model_findings",
-      "+test=write_buffer +seed=22"
+      "+test=write_buffer +seed=22",
+      "+test=saturation +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
