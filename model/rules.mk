@@ -1,7 +1,7 @@
 # protocol models, run outside ci
 
 MODEL_DIR := build/model
-MODELS := region bank_pipeline
+MODELS := region bank_pipeline bank_queue
 RUMUR_FLAGS := --threads 4 --pack-state off --deadlock-detection stuttering
 MODEL_TIMEOUT := 300
 
@@ -12,6 +12,10 @@ bank_pipeline_RULES := BYPASS_WRITE_BUFFER B1_SEES_REGION_OP B2_RECHECKS_SELECT 
 	VICTIM_READS_SELECT REGION_OP_WAITS_FOR_OLDER MISS_WAITS_FOR_WRITEBACK \
 	MISS_WAITS_FOR_STAGED_LINE SECOND_MISS_OTHER_SET SECOND_MISS_ALLOCATES \
 	MISS_UNIT_YIELDS_TO_B1 INSTALL_AHEAD_OF_SECOND_MISS
+bank_queue_RULES := READY_COUNTS_IN_FLIGHT READY_COUNTS_THIRD_EDGE BOUNDARY_HOLDS_WHEN_FULL \
+	READY_LOW_ON_FLUSH QUIET_AFTER_TWO_LOW_CYCLES
+
+MODEL_FAULTS := $(foreach name,$(MODELS),$(addprefix $(name):,$($(name)_RULES)))
 
 .PHONY: model model-faults
 
@@ -36,23 +40,24 @@ $(MODELS:%=$(MODEL_DIR)/%): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 model-faults:
 	@mkdir -p $(MODEL_DIR)/faults
 	@failed=0; \
-	for name in $(MODELS); do \
-	  for rule in $$(case $$name in region) echo $(region_RULES);; *) echo $(bank_pipeline_RULES);; esac); do \
-	    variant=$(MODEL_DIR)/faults/$$name-$$rule; \
-	    sed "s/^  $$rule: true;/  $$rule: false;/" model/$$name.m > $$variant.m; \
-	    if ! grep -q "^  $$rule: false;" $$variant.m; then \
-	      echo "$$name $$rule: rule not found"; failed=1; continue; \
-	    fi; \
-	    rumur $(RUMUR_FLAGS) --output $$variant.c $$variant.m > /dev/null \
-	      && cc -O2 -mcx16 -o $$variant $$variant.c -lpthread \
-	      || { echo "$$name $$rule: build failed"; failed=1; continue; }; \
-	    timeout $(MODEL_TIMEOUT) $$variant > $$variant.log 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 1 ] && grep -q 'error(s) found' $$variant.log; then \
-	      echo "$$name $$rule off: $$(grep -h -A2 'error trace for' $$variant.log | tail -1 | sed 's/^[[:space:]]*//')"; \
-	    else \
-	      echo "$$name $$rule off: no error found (exit $$status)"; failed=1; \
-	    fi; \
-	  done; \
+	for fault in $(MODEL_FAULTS); do \
+	  name=$${fault%%:*}; rule=$${fault#*:}; \
+	  variant=$(MODEL_DIR)/faults/$$name-$$rule; \
+	  sed "s/^  $$rule: true;/  $$rule: false;/" model/$$name.m > $$variant.m; \
+	  if ! grep -q "^  $$rule: false;" $$variant.m; then \
+	    echo "$$name $$rule: rule not found"; failed=1; continue; \
+	  fi; \
+	  rumur $(RUMUR_FLAGS) --output $$variant.c $$variant.m > /dev/null \
+	    && cc -O2 -mcx16 -o $$variant $$variant.c -lpthread \
+	    || { echo "$$name $$rule: build failed"; failed=1; continue; }; \
+	  timeout $(MODEL_TIMEOUT) $$variant > $$variant.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q 'error(s) found' $$variant.log; then \
+	    message=$$(grep -h -A2 'error trace for' $$variant.log | tail -1); \
+	    [ -n "$$message" ] || message=$$(grep -h 'violated\|not hit' $$variant.log | head -1); \
+	    echo "$$name $$rule off: $$(echo "$$message" | sed 's/^[[:space:]]*//;s/:$$//')"; \
+	  else \
+	    echo "$$name $$rule off: no error found (exit $$status)"; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
