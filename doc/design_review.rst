@@ -1,7 +1,7 @@
 Kirkenes-SSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M4. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M4. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). The change of the bank's ``req_ready`` rule for release 1.1 was reviewed by a reviewer who had no part in it, working a full input queue through stalls, misses, region commands, overflow, flush, reset and two saturated banks in the specification and the RTL (rows Q1 to Q11). Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,58 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The change alters ports of both levels after the RTL freeze and the first sign-off.
      - Its RTL commit names the reason (the requirements' two-line fill buffer, rows F1 to F9), and the RTL is frozen again at its commit (specification, RTL freeze).
      - the commit history
+   * - Q1
+     - none
+     - Every port saturates one bank with stores that read and write the speculative copy of one line and loads of both lines, so write-buffer stalls recur. After each stall the held requests rise by one and ``req_ready`` falls for an edge while the requests on their way refill the queue.
+     - None needed. When ``req_ready`` is low the held and counted requests are at least five, and B1 takes at most one at each of the next three edges, so at least two are held when a new ``req_ready`` can bring a request. From its first access to its last the bank took one at each of 617 edges but the 24 stalls, lost no request and kept arrival order. The release 1.0 rule left the bank idle at 15 edges of the same traffic.
+     - ``+test=saturation`` (``four_ports_stalls``), which must hold every load return to one access a cycle and the stalls, so that the release 1.0 rule fails
+   * - Q2
+     - none
+     - Two stalls two edges apart, for example at edges 203 and 205 with two requests held before the first. ``req_ready`` is set low at edges 203 and 205 only, so no request arrives at edges 206 and 208, while B1 takes at edge 204 and at every edge from 206. The held requests are 3, 3, 4, 3 and 3 before edges 204 to 208 and two again before edge 209.
+     - None needed. The two requests that the low values keep out make room for the backlog, which B1 drains at one a cycle. In the same traffic the release 1.0 rule set ``req_ready`` low at edges 140 to 143 after a single stall with two requests held, and the bank took nothing at edges 146 and 147. Over the run the new rule gave 385 accesses and 34 stalls in 419 edges, the release 1.0 rule 357 accesses, 33 stalls and 28 idle edges in 418.
+     - ``+test=saturation`` (``back_to_back_stalls``), which must contain a second stall within two edges of the first
+   * - Q3
+     - none
+     - A load miss whose fill the L2 holds for 60 cycles while every port feeds the bank, and the same with a second miss at the head of the queue. From the third edge after the one at which B2 finds the miss the bank holds five requests, the fifth kept in the clock-gated boundary register, and the probe reads the head from the queue.
+     - None needed. No request arrives while the boundary register holds, because five held and counted requests keep ``req_ready`` low. After the replay edge B1 takes at every edge. The ports accepted exactly 16 requests while the fill was held, and 15 with a bound of four places, so the number is visible at the pins.
+     - ``+test=saturation`` (``miss_while_full``), which must check the number of requests accepted while the fill is held, so that a bound one place lower fails and one place higher loses a request
+   * - Q4
+     - none
+     - A commit while a held miss keeps the queue full of loads, sent at every offset from 0 to 15 cycles after the miss. The top sends it only after every older request has left its queues, so it reaches the bank one edge after the last of them, and once it arrived beside a request kept in the boundary register, with five requests ahead of it.
+     - None needed. The queue counts a kept request as older than a command that arrives beside it, and the command took effect after all five. A commit costs a saturated bank no edge of its own. In a stream with 46 commits and rollbacks B1 took a request at every edge but the stalls.
+     - ``+test=saturation`` (``commit_while_full``), with the offset swept so that the command meets a kept request
+   * - Q5
+     - none
+     - As Q4 with a rollback, which also arrived once beside a kept request, and every load in the queue and behind it reads a speculative word of the region.
+     - None needed. The rollback took effect after the five loads ahead of it, which returned the stored bytes, and every load accepted after it returned the committed value.
+     - ``+test=saturation`` (``rollback_while_full``)
+   * - Q6
+     - low
+     - A store to a third line of a set whose two lines are speculative, among loads that fill the queue, alone and behind a held miss. The bank takes nothing at the edge at which B2 finds the miss and at the next, at which the store is dropped, and then resumes. The specification's list of edges without an access names a miss only until its replay, and a store dropped for overflow, like a load answered from the fill line, has none.
+     - The list names a miss from the edge at which B2 finds it until its request is replayed, answered from the fill line or dropped for overflow, and the replay edge.
+     - ``+test=saturation`` (``overflow_while_full``), which must see the overflow reported and the bank resume at the second edge after the miss
+   * - Q7
+     - none
+     - A sleep request while every port feeds one bank.
+     - None needed. The ports close once the region ends, and the flush starts only after three quiet cycles with the top's queues and every bank empty, so it never meets a held request or one on its way. ``req_ready`` is low from the second edge after ``ctl_flush`` rises, which is registered in the bank, and nothing can arrive by then.
+     - ``+test=saturation`` (``flush_while_full``), with the acknowledge timing of ``+test=sleep``
+   * - Q8
+     - none
+     - ``rst_n`` asserted while a held miss keeps five requests in the bank, with the boundary register holding, and a store and a load on every port at the first cycle that the ports allow after it.
+     - None needed. The boundary register's clock gate is enabled while ``rst_n`` is low, so ``arrival_valid`` clears with the queue, ``req_ready`` and both history flops. The bank enters reset one edge after the top, so a request in the top's stage 2 is taken and then cleared. After reset ``req_ready`` rises at the first edge and the first request arrives at the third edge after it, as in release 1.0.
+     - ``+test=saturation`` (``reset_while_full``)
+   * - Q9
+     - low
+     - Two banks saturated at once, first with ``st0`` and ``ld0`` on one and ``st1`` and ``ld1`` on the other, then with every port alternating between them. No request was lost or reordered. With alternating ports each bank took nothing at about 50 of 625 edges besides its stalls, because a port queue serves its head first and a head that waits for the other bank keeps this bank's request behind it. A ready value that the top leaves unused (a head for another bank, or a faulting store) still counts for three edges, and once the bank then took nothing at an edge four edges later although the top had a request for it. The specification's list and the interface specification, Ordering, name neither.
+     - None in the RTL. The first is the order of the port queues, as in release 1.0, and the second follows from counting requests that the bank cannot yet see at its registered input. The list names an edge at which every port queue that holds a request for the bank has a head for another bank, and says that an edge at which the top sends nothing can cost the bank one more edge up to four edges later.
+     - ``+test=saturation`` (``two_banks``), which must not count these edges against the bank
+   * - Q10
+     - low
+     - The rule in the specification, Bank pipeline rules, adds the last three values of ``req_ready`` to the requests held after the edge. The request let in by the oldest of them arrives at that edge and is then counted twice. Read so, with three requests held after the take, one arriving and the two later values low, ``req_ready`` must stay low, where the RTL raises it.
+     - The bank sets ``req_ready`` at an edge when the requests held before the edge less the one B1 takes at it, those let in by the values in ``req_ready`` and its two history flops, and one more fit in the five places.
+     - the specification, Bank pipeline rules
+   * - Q11
+     - low
+     - The change alters the bank's RTL after release 1.0, but the specification's RTL freeze still names commit 753db27, the bank's register count is given as 3,580 where synthesis now gives 3,582 (the two history flops), and the integration notes give 1,790 flops for each bank chain.
+     - The RTL freeze names the change with its reason (the release 1.0 open item on the two idle cycles, the requirements' throughput item and rows Q1 to Q11). The counts and chain lengths are taken from the next sign-off of the bank, which release 1.1 needs because the bank's netlist and its scan chains change.
+     - ``make signoff`` of ``ssc_bank``, ``make check-scan``

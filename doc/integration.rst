@@ -295,10 +295,10 @@ Scan is full scan with muxed scan flops. ``scan_mode`` high holds the clamps ope
      - bank b (0 to 3)
      - ``clk`` through the bank's clock gate
      - ``VDD_SC``
-     - 1,790
+     - 1,792 (1,790 in release 1.0)
      - not inverted
 
-The polarities are those that the project's scan check measured on the layouts of run 12 and of the release build (run 13). The bank chains leave the banks through their clamps. Each chain ends on a register that reset sets, so ``scan_out`` is known once reset has acted.
+The lengths and polarities are those that the project's scan check measured on the layouts of release 1.0 (runs 12 and 13) and of release 1.1 (run 14). The bank chains leave the banks through their clamps. Each chain ends on a register that reset sets, so ``scan_out`` is known once reset has acted.
 
 Power intent
 ------------

@@ -133,15 +133,16 @@ The write buffer has two entries, each holding a merged word with its way, copy 
 
 A commit or rollback takes effect at the end of the first cycle in which it is held in the bank and no request older than it is in B1, waits in the queue or waits for replay. It is ordered after the request in B2 and ahead of the request in B1. The top sends a commit or rollback only when every older store has its verdict, so a region command never meets an older store in the bank.
 
-The input queue and ``req_ready``. A bank takes its requests into the boundary register and a queue of four entries behind it. With the queue full, the boundary register keeps the last request, so a bank holds five requests at most. The top registers ``req_ready`` once and grants a bank a request only in a cycle in which that register is high, so a request reaches the boundary register at the third edge after the edge at which ``req_ready`` rose for it: the top's register takes ``req_ready`` at the first, the grant is registered at the bank boundary at the second, and the bank's boundary register takes the request at the third. After ``req_ready`` falls at an edge, requests can still arrive at the next two edges and none at the third. The bank counts the requests that may still arrive as the number of the last three edges at which ``req_ready`` was high (two history flops beside the ``req_ready`` flop), and sets ``req_ready`` at an edge only when the requests held after that edge, those that may still arrive and one more fit in the five places. ``req_ready`` is low while a flush is requested and through reset.
+The input queue and ``req_ready``. A bank takes its requests into the boundary register and a queue of four entries behind it. With the queue full, the boundary register keeps the last request, so a bank holds five requests at most. The top registers ``req_ready`` once and grants a bank a request only in a cycle in which that register is high, so a request reaches the boundary register at the third edge after the edge at which ``req_ready`` rose for it: the top's register takes ``req_ready`` at the first, the grant is registered at the bank boundary at the second, and the bank's boundary register takes the request at the third. After ``req_ready`` falls at an edge, requests can still arrive at the next two edges and none at the third. The bank counts the requests that may still arrive as the number of the last three edges at which ``req_ready`` was high (two history flops beside the ``req_ready`` flop), and sets ``req_ready`` at an edge only when the requests held before that edge, less the one that B1 takes at it, plus those that ``req_ready`` and its two history flops let in, plus one, fit in the five places. The request that arrives at the edge is among those let in. ``req_ready`` is low while a flush is requested and through reset.
 
 Under saturation the top sends a request at every edge that ``req_ready`` allows, so every counted request comes. When ``req_ready`` is low after an edge, the held and counted requests are five or more, and the bank can take at most one of them at each of the next three edges, so at least two are left when the first request that a new ``req_ready`` allows can arrive. A saturated bank therefore takes an access at every edge except these:
 
 * the write-buffer stall of the rule above: one edge, only when the writes of earlier stores fill both write-buffer entries, taken as the second cycle that the requirements' throughput item allows a store that reads and writes the same copy;
-* a miss, from the edge at which B2 finds it until its replay, and the replay edge itself, which takes no request from the queue;
+* a miss, from the edge at which B2 finds it until its replay, the answer of a load from the fill line, or the drop of a store that overflows, and the replay edge itself, which takes no request from the queue;
 * a commit or rollback, which waits until no older request is held and is followed by the requests that the top held back behind it;
 * a flush, and reset, during which ``req_ready`` is low;
-* an edge at which the top has no request for the bank (no port holds one, or the oldest one is a faulting store, which the top does not send).
+* an edge at which the top sends no request to the bank: no port holds one, the head of a port queue waits for another bank, or the oldest request is a faulting store, which the top does not send;
+* up to four edges after an edge at which the top registers no request for the bank although ``req_ready`` allowed one (six after that ``req_ready`` edge), because the bank counts the request as on its way for three edges.
 
 The rule replaces the release 1.0 rule, which raised ``req_ready`` only when at most one request was left in the queue after the edge and did not count the requests on their way. With every port saturating one bank, a second write-buffer stall before the backlog of the first had drained filled the queue, and the bank then took no access for two cycles while ``req_ready`` returned.
 
@@ -250,7 +251,7 @@ Wake runs them backwards after ``pwr_sc_good`` rises, with the bank clocks relea
 RTL freeze
 ----------
 
-The RTL was first frozen at commit d1a6cbf, with ``SETS`` = 64, a bank outline of 125.28 x 85.05 um and a die of 586 x 129.86 um. It was changed once after that freeze, for the requirements' two-line fill buffer (design review rows F1 to F10), and is frozen again at commit 753db27 with the same ``SETS``, bank outline and die. After the freeze an RTL change needs a reason from a sign-off report, a review row or a failing test, named in its commit message.
+The RTL was first frozen at commit d1a6cbf, with ``SETS`` = 64, a bank outline of 125.28 x 85.05 um and a die of 586 x 129.86 um. It was changed once after that freeze, for the requirements' two-line fill buffer (design review rows F1 to F10), and was frozen again at commit 753db27 with the same ``SETS``, bank outline and die (release 1.0). For release 1.1 the bank queue's ready rule was changed (design review rows Q1 to Q11), and the RTL is frozen at commit 4cbf55c. After the freeze an RTL change needs a reason from a sign-off report, a review row or a failing test, named in its commit message.
 
 Floorplan
 ---------
@@ -297,8 +298,8 @@ The requirements estimate about 21,000 cells a partition, 16,000 of the top's ow
      - registers
    * - ``ssc_bank``
      - about 21,000
-     - 15,491
-     - 3,580
+     - 15,483 (15,491 in release 1.0)
+     - 3,582 (3,580 in release 1.0)
    * - ``ssc_top``, with the four banks and two tables as one cell each
      - about 16,000 of its own
      - 22,480
@@ -382,7 +383,7 @@ The project's flat clock check (``make check-clock-levels``) measures both targe
 Protocol models
 ---------------
 
-Two Murphi models were checked with Rumur before the RTL they cover. ``make model`` builds and runs both, and ``make model-faults`` switches off each design rule of a model in turn and expects the model to fail. Both run outside CI.
+Three Murphi models are checked with Rumur. The region and pipeline models were checked before the RTL they cover, and the queue model after the change of ``req_ready`` to count the requests on their way. ``make model`` builds and runs all three, and ``make model-faults`` switches off each design rule of a model in turn and expects the model to fail. The models run outside CI.
 
 .. list-table:: Results
    :header-rows: 1
@@ -390,17 +391,22 @@ Two Murphi models were checked with Rumur before the RTL they cover. ``make mode
    * - model
      - size
      - states
-     - time (2 threads)
+     - time (4 threads)
      - result
    * - ``model/region.m``
      - one set of one bank, one way, two lines, a port queue of three, two writeback entries, regions of one or two stores
      - 566,752
-     - 16 s
+     - 11 s
      - no error, every cover point reached
    * - ``model/bank_pipeline.m``
      - one set of one bank, two ways, three tags, two words a line, two write-buffer entries, one writeback entry, one region command a run
-     - 2,984,991
-     - 166 s
+     - 3,073,388
+     - 96 s
+     - no error, every cover point reached
+   * - ``model/bank_queue.m``
+     - one bank's boundary register and queue of four, ``req_ready`` with its history, the top's registered ready and stage 2, flush and reset
+     - 298
+     - 0 s
      - no error, every cover point reached
 
 Region model
@@ -435,7 +441,7 @@ Pipeline model
 
 The pipeline model steps the bank one clock edge at a time. An edge takes at most one request, a commit or rollback and the writeback handshake, and while the miss unit is busy also the miss handshake and one fill, in any combination that the top can produce. The L2 answers each transferred request at any later edge, so the two fills of a bank return in either order and at any latency. The model holds two sets of two ways with their data macros and their select, speculative, valid, dirty and replacement bits, B1 with its macro reads, B2, the write buffer with per-macro draining, the replay of the first miss, the queue head, both fill lines with the probe, victim reads and installs, the staged and output lines, the L2's memory and the flush. A reference in acceptance order gives every load its expected value and every store its predicted verdict. A read of a copy that holds nothing of use, two accesses to one data macro at one edge, a fill with stale data, an arrived fill that waits longer than the probe and one victim read, and a state from which no edge changes anything are errors.
 
-Only the word at set 0, tag 0, word 0 carries data. Set 1 starts with two dirty lines, and the output line with an earlier victim that the L2 has not yet taken, which stand for earlier regions. The model leaves out the rest of the input queue and skid (the top offers a request only when B1 can take it, so the queue head is the request that was in B1 at the first miss), the arbiter's writeback register (the L2 takes a line at the edge the top takes it from the bank, which the arbiter's hold on the bank's misses makes equivalent), zero-mask stores, a second byte mask, loads in set 0 other than tag 0 word 0, every set-1 request but one load, more than one commit or rollback a run, and liveness. A filled line gets its select bits cleared to copy A, where the bank keeps them, and a store marks its line dirty at B2, where the bank marks it at the commit. These cuts keep the run under five minutes (3,073,388 states in 98 s on four threads).
+Only the word at set 0, tag 0, word 0 carries data. Set 1 starts with two dirty lines, and the output line with an earlier victim that the L2 has not yet taken, which stand for earlier regions. The model leaves out the rest of the input queue and skid (the top offers a request only when B1 can take it, so the queue head is the request that was in B1 at the first miss), the arbiter's writeback register (the L2 takes a line at the edge the top takes it from the bank, which the arbiter's hold on the bank's misses makes equivalent), zero-mask stores, a second byte mask, loads in set 0 other than tag 0 word 0, every set-1 request but one load, more than one commit or rollback a run, and liveness. A filled line gets its select bits cleared to copy A, where the bank keeps them, and a store marks its line dirty at B2, where the bank marks it at the commit. These cuts keep the run under five minutes (3,073,388 states in 96 s on four threads).
 
 .. list-table:: Pipeline model rules
    :header-rows: 1
@@ -468,6 +474,43 @@ Only the word at set 0, tag 0, word 0 carries data. Set 1 starts with two dirty 
 The model also asserts that a write-buffer stall drains at least one entry and lasts at most two cycles, and that the buffer never overflows.
 
 With ``DRAIN_BEFORE_VICTIM`` off the model still passes (3,072,236 states). A full write buffer stalls B1, and the edge that finds a miss reads no macro, so the buffer is always empty by the time a victim is read. The wait is kept, because it costs nothing during a miss and protects the victim read against any later change of the miss timing. With ``SECOND_MISS_NO_REGION_OP`` off it passes as well (3,079,308 states), because a held command stands only behind loads and a second miss neither reads nor evicts a speculative line. That condition is kept, so that a command never waits behind a fill that no request before it needs.
+
+Queue model
+~~~~~~~~~~~
+
+The queue model steps the loop from a bank's ``req_ready`` through the top and back to the bank's boundary register one clock edge at a time. It holds the bank's ``req_ready`` flop with its two history flops and its count of low cycles, the top's registered copy of ``req_ready`` behind the clamp, the grant into the stage-2 register that drives ``req_valid``, the boundary register with its hold, the count of the queue and the bank's registered flush. At each edge the bank either takes the head or stalls, and stalls of any length stand for misses and their replay, write-buffer stalls and commits. The top either sends a request at every edge that its registered ready allows (saturation, fixed for a run) or sends at will, which also covers faulting stores and the commit barrier.
+
+A flush may be requested at any edge, also with requests on their way, and starts at any edge at which the bank is quiet. Reset puts the whole loop in its reset state with the clamp closed, and the clamp opens at any later edge. The bank can therefore raise ``req_ready`` for any number of edges before the top sees it, as in a wake.
+
+The following are errors:
+
+* a request that arrives while the boundary register holds one that the queue could not take;
+* a push into a full queue;
+* a request that arrives at or after the edge at which the flush starts;
+* a request on its way for which the bank's ready history shows no high ``req_ready``;
+* under saturation, an edge at which the bank could take but finds the queue and the boundary register empty.
+
+The last is allowed only when the boundary register is empty because reset, the closed clamp or a flush held low the ``req_ready`` that would have let its request in. Liveness is checked for the flush, which must be able to start once requested.
+
+A request carries no payload, so the model checks counts and timing but not order, which the queue keeps by construction. It leaves out commits and rollbacks in the queue, the other banks and the crossbar's arbitration, and the one edge by which the bank's reset follows the top's, which adds one ordinary edge before the reset. Reset is taken as one step, so the reset enable of the boundary register's clock gate is not checked. A flush ends only with a reset, as in sleep, and a reset is taken only while no flush waits to start. Such a reset leads to the same reset state as any other, and leaving it out keeps a reset from meeting the liveness check. The run explores 298 states (1,161 rules fired) in under a second on four threads.
+
+.. list-table:: Queue model rules
+   :header-rows: 1
+
+   * - rule
+     - failure with the rule off
+   * - ``READY_COUNTS_IN_FLIGHT``: ``req_ready`` rises only when the held requests, those on their way and one more fit in the five places (off, the release 1.0 rule: at most one request left after the edge)
+     - saturated bank finds nothing to take
+   * - ``READY_COUNTS_THIRD_EDGE``: the requests on their way include the one let in three edges before (the second history flop)
+     - request lost at the held boundary register
+   * - ``BOUNDARY_HOLDS_WHEN_FULL``: with the queue full and the head not taken, the boundary register keeps its request
+     - queue overflow
+   * - ``READY_LOW_ON_FLUSH``: ``req_ready`` is low while a flush is requested
+     - a requested flush never starts (liveness)
+   * - ``QUIET_AFTER_TWO_LOW_CYCLES``: a flush starts only once ``req_ready`` has been low for two cycles and the bank is empty
+     - request arrives after the flush has started
+
+With ``READY_COUNTS_IN_FLIGHT`` off and no flush, the shortest failure is the case that the rule replaced. Two stalls under saturation lower ``req_ready``, the bank drains its queue, and it finds nothing to take before the request let in by the returning ``req_ready`` arrives.
 
 Findings
 ~~~~~~~~
