@@ -96,3 +96,20 @@ eco-start-check-bad:
 	head -c 100000 $(ECO_START_BANK).gds > build/eco_bad/cut.gds
 	! python3 scripts/gds_digest.py build/eco_bad/cut.gds > build/eco_bad/cut.log 2>&1 && grep -q "truncated\|bad record\|no ENDLIB" build/eco_bad/cut.log \
 	  && echo "gds digest: fails on a cut GDS, as it must"
+
+# pictures of the patched bank: whole, and the patch with its new cells
+# highlighted
+BANK_ECO_PICTURE := runs/14_bank_eco.png
+BANK_ECO_PATCH_PICTURE := runs/14_bank_eco_patch.png
+BANK_ECO_CELLS := eco* *__eco* u_queue.ready_history*
+
+.PHONY: bank-eco-picture
+bank-eco-picture:
+	@test -f $(BANK_FINAL).def || { echo "eco: no patched bank $(BANK_FINAL).def; run make bank-eco first"; exit 1; }
+	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$(BANK_FINAL).def PICTURE_PNG=$(CURDIR)/$(BANK_ECO_PICTURE) \
+	  PICTURE_HIGHLIGHT='$(BANK_ECO_CELLS)' PICTURE_MARGIN=60 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init scripts/picture.tcl > $(BANK_ECO_LOGS)/picture.log 2>&1 || { tail -20 $(BANK_ECO_LOGS)/picture.log; exit 1; }
+	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$(BANK_FINAL).def PICTURE_PNG=$(CURDIR)/$(BANK_ECO_PATCH_PICTURE) \
+	  PICTURE_HIGHLIGHT='$(BANK_ECO_CELLS)' PICTURE_MARGIN=4 PICTURE_SIGNALS=0 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init scripts/picture.tcl > $(BANK_ECO_LOGS)/picture_patch.log 2>&1 || { tail -20 $(BANK_ECO_LOGS)/picture_patch.log; exit 1; }
+	@grep -h "^picture:" $(BANK_ECO_LOGS)/picture.log
