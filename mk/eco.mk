@@ -65,9 +65,12 @@ bank-eco: eco-start $(BANK_NETLIST)
 	  > $(BANK_ECO_LOGS)/eco_target.log 2>&1 || { tail -20 $(BANK_ECO_LOGS)/eco_target.log; exit 1; }
 	$(call bank_eco_step,patch,$(CURDIR)/$(ECO_START_BANK).odb,ECO_TARGET=$(BANK_ECO_DIR)/target.v)
 	$(call bank_eco_step,route,$(BANK_ECO_DIR)/eco_1_patch.odb)
-	$(call bank_eco_step,repair,$(BANK_ECO_DIR)/eco_2_route.odb)
+	$(call bank_eco_step,repair,$(BANK_ECO_DIR)/eco_2_route.odb,ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/ssc_bank_shift.sdc)
+	mv $(BANK_ECO_LOGS)/eco_repair.log $(BANK_ECO_LOGS)/eco_repair_shift.log
+	$(call bank_eco_step,repair,$(BANK_ECO_DIR)/eco_3_repair_shift.odb,ECO_MODE=func)
+	mv $(BANK_ECO_LOGS)/eco_repair.log $(BANK_ECO_LOGS)/eco_repair_func.log
 	fills=$$($(BANK_FLOW) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p'); test -n "$$fills" && \
-	$(call bank_eco_step,fill,$(BANK_ECO_DIR)/eco_3_repair.odb,ECO_FILL_CELLS="$$fills")
+	$(call bank_eco_step,fill,$(BANK_ECO_DIR)/eco_3_repair_func.odb,ECO_FILL_CELLS="$$fills")
 	@grep -h "^patch: [0-9]\|^place: [0-9]\|^stitch: \|^route: [0-9]\|^repair: \|^worst slack" $(BANK_ECO_LOGS)/eco_*.log
 	$(BANK_FLOW) FLOW_VARIANT=eco do-finish do-gds > $(BANK_ECO_LOGS)/finish.log 2>&1 || { tail -30 $(BANK_ECO_LOGS)/finish.log; exit 1; }
 	@ls -l $(BANK_ECO_DIR)/6_final.def $(BANK_ECO_DIR)/6_final.gds
@@ -93,6 +96,8 @@ eco-start-check-bad:
 	sed '1s/^./0/' $(ECO_START_DIGESTS) | sed '1s/^00/11/' > build/eco_bad/digests.sha256
 	$(MAKE) --no-print-directory eco-start-check ECO_START_DIGESTS=build/eco_bad/digests.sha256 > build/eco_bad/digest.log 2>&1; \
 	  test $$? -ne 0 && grep -q "differs from" build/eco_bad/digest.log && echo "eco-start-check: fails on a changed digest, as it must"
+	$(MAKE) --no-print-directory eco-start ECO_TAG=v0.0-none > build/eco_bad/tag.log 2>&1; \
+	  test $$? -ne 0 && grep -q "tag v0.0-none is missing" build/eco_bad/tag.log && echo "eco-start: fails on a missing tag, as it must"
 	head -c 100000 $(ECO_START_BANK).gds > build/eco_bad/cut.gds
 	! python3 scripts/gds_digest.py build/eco_bad/cut.gds > build/eco_bad/cut.log 2>&1 && grep -q "truncated\|bad record\|no ENDLIB" build/eco_bad/cut.log \
 	  && echo "gds digest: fails on a cut GDS, as it must"
