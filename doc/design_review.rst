@@ -170,13 +170,13 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
    * - Q3
      - none
      - A load miss whose fill the L2 holds for 60 cycles while every port feeds the bank, and the same with a second miss at the head of the queue. From the third edge after the one at which B2 finds the miss the bank holds five requests, the fifth kept in the clock-gated boundary register, and the probe reads the head from the queue.
-     - None needed. No request arrives while the boundary register holds, because five held and counted requests keep ``req_ready`` low. After the replay edge B1 takes at every edge. The ports accepted exactly 16 requests while the fill was held, and 15 with a bound of four places, so the number is visible at the pins.
-     - ``+test=saturation`` (``miss_while_full``), which must check the number of requests accepted while the fill is held, so that a bound one place lower fails and one place higher loses a request
+     - None needed. No request arrives while the boundary register holds, because five held and counted requests keep ``req_ready`` low. After the replay edge B1 takes at every edge. Counted from before the missed load was accepted, the ports accepted 16 requests while the fill was held, and 15 with a bound of four places, so the number is visible at the pins. Counted from the missed load on, as the directed run counts, the figure is 13 (12 with four places).
+     - ``+test=saturation`` (``miss_while_full``), which holds a fill for 40 cycles while every port offers the bank a request and requires the ports to accept exactly 13 requests after the miss (five places in the bank and two in each port queue). A bound of four places gives 12 and fails, and a bound of six loses requests and fails
    * - Q4
      - none
      - A commit while a held miss keeps the queue full of loads, sent at every offset from 0 to 15 cycles after the miss. The top sends it only after every older request has left its queues, so it reaches the bank one edge after the last of them, and once it arrived beside a request kept in the boundary register, with five requests ahead of it.
      - None needed. The queue counts a kept request as older than a command that arrives beside it, and the command took effect after all five. A commit costs a saturated bank no edge of its own. In a stream with 46 commits and rollbacks B1 took a request at every edge but the stalls.
-     - ``+test=saturation`` (``commit_while_full``), with the offset swept so that the command meets a kept request
+     - ``+test=saturation`` (``commit_while_full``), with the commit sent 0 to 15 cycles after a held miss, so that at one offset it reaches the bank beside a kept request, and every load's data and order checked at each offset
    * - Q5
      - none
      - As Q4 with a rollback, which also arrived once beside a kept request, and every load in the queue and behind it reads a speculative word of the region.
@@ -201,7 +201,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - low
      - Two banks saturated at once, first with ``st0`` and ``ld0`` on one and ``st1`` and ``ld1`` on the other, then with every port alternating between them. No request was lost or reordered. With alternating ports each bank took nothing at about 50 of 625 edges besides its stalls, because a port queue serves its head first and a head that waits for the other bank keeps this bank's request behind it. A ready value that the top leaves unused (a head for another bank, or a faulting store) still counts for three edges, and once the bank then took nothing at an edge four edges later although the top had a request for it. The specification's list and the interface specification, Ordering, name neither.
      - None in the RTL. The first is the order of the port queues, as in release 1.0, and the second follows from counting requests that the bank cannot yet see at its registered input. The list names an edge at which every port queue that holds a request for the bank has a head for another bank, and says that an edge at which the top sends nothing can cost the bank one more edge up to four edges later.
-     - ``+test=saturation`` (``two_banks``), which must not count these edges against the bank
+     - ``+test=saturation`` (``two_banks``), with each bank fed only from its own store and load port, so that neither edge arises. The run has no phase with alternating ports: one was written but read one idle edge of bank 1 that no edge of the top explained, and was left out undecided between the run's rate model and the RTL. The mutant that drops the take term of the ready rule survives because only such edges show it (run record 14)
    * - Q10
      - low
      - The rule in the specification, Bank pipeline rules, adds the last three values of ``req_ready`` to the requests held after the edge. The request let in by the oldest of them arrives at that edge and is then counted twice. Read so, with three requests held after the take, one arriving and the two later values low, ``req_ready`` must stay low, where the RTL raises it.

@@ -133,7 +133,7 @@ The write buffer has two entries, each holding a merged word with its way, copy 
 
 A commit or rollback takes effect at the end of the first cycle in which it is held in the bank and no request older than it is in B1, waits in the queue or waits for replay. It is ordered after the request in B2 and ahead of the request in B1. The top sends a commit or rollback only when every older store has its verdict, so a region command never meets an older store in the bank.
 
-The input queue and ``req_ready``. A bank takes its requests into the boundary register and a queue of four entries behind it. With the queue full, the boundary register keeps the last request, so a bank holds five requests at most. The top registers ``req_ready`` once and grants a bank a request only in a cycle in which that register is high, so a request reaches the boundary register at the third edge after the edge at which ``req_ready`` rose for it: the top's register takes ``req_ready`` at the first, the grant is registered at the bank boundary at the second, and the bank's boundary register takes the request at the third. After ``req_ready`` falls at an edge, requests can still arrive at the next two edges and none at the third. The bank counts the requests that may still arrive as the number of the last three edges at which ``req_ready`` was high (two history flops beside the ``req_ready`` flop), and sets ``req_ready`` at an edge only when the requests held before that edge, less the one that B1 takes at it, plus those that ``req_ready`` and its two history flops let in, plus one, fit in the five places. The request that arrives at the edge is among those let in. ``req_ready`` is low while a flush is requested and through reset.
+The input queue and ``req_ready``. A bank takes its requests into the boundary register and a queue of four entries behind it. With the queue full, the boundary register keeps the last request, so a bank holds five requests at most. The top registers ``req_ready`` once and grants a bank a request only in a cycle in which that register is high, so a request reaches the boundary register at the third edge after the edge at which ``req_ready`` rose for it: the top's register takes ``req_ready`` at the first, the grant is registered at the bank boundary at the second, and the bank's boundary register takes the request at the third. After ``req_ready`` falls at an edge, requests can still arrive at the next two edges and none at the third. The bank counts the requests that may still arrive as the number of the last three edges at which ``req_ready`` was high (two history flops beside the ``req_ready`` flop), and sets ``req_ready`` at an edge only when the requests held before that edge, less the one that B1 takes at it, plus those that ``req_ready`` and its two history flops let in, plus one, fit in the five places. The request that arrives at the edge is among those let in. ``req_ready`` is low while a flush is requested and through reset. A port accepts a request only into a free entry of its two-entry queue, and the port register and stage 2 hold no request of their own for a bank that ``req_ready`` holds off, so with one bank taking nothing and every port offering it requests, the top accepts 13 of them after the last request that the bank took: five for the bank's places and two for each port queue.
 
 Under saturation the top sends a request at every edge that ``req_ready`` allows, so every counted request comes. When ``req_ready`` is low after an edge, the held and counted requests are five or more, and the bank can take at most one of them at each of the next three edges, so at least two are left when the first request that a new ``req_ready`` allows can arrive. A saturated bank therefore takes an access at every edge except these:
 
