@@ -71,8 +71,7 @@
       "+test=directed",
       "+test=writeback_hazard",
       "+test=model_findings",
-      "+test=write_buffer +seed=22",
-      "+test=saturation +seed=1"
+      "+test=write_buffer,saturation +seed=22"
     ]
   },
   "spec": "doc/interface.rst",
