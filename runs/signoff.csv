@@ -1,30 +1,36 @@
 name,figure,value
 ssc_bank,bench_accesses_per_cycle,4
-ssc_bank,bench_fill_overlap_cycles,29
+ssc_bank,bench_fill_overlap_cycles,28
 ssc_bank,bench_load_hit_max_cycles,6
-ssc_bank,bench_peak_end_ns,1996.25
-ssc_bank,bench_peak_start_ns,1596.25
+ssc_bank,bench_peak_end_ns,2006.25
+ssc_bank,bench_peak_start_ns,1606.25
 ssc_bank,bench_region_max_cycles,4
-ssc_bank,bench_second_misses,56
-ssc_bank,cell_area_um2,2788.45
+ssc_bank,bench_saturation_event_backlog_min,7
+ssc_bank,bench_saturation_holes,0
+ssc_bank,bench_saturation_loads_followed_after_an_error,0
+ssc_bank,bench_second_misses,57
+ssc_bank,cell_area_um2,2789.71
 ssc_bank,core_area_um2,10429.1
 ssc_bank,die_area_um2,10655.1
 ssc_bank,excepted_endpoints,0
 ssc_bank,exceptions,1
-ssc_bank,hold_slack_ns,0.013341
+ssc_bank,hold_slack_ns,0.013342
 ssc_bank,period_ns,1.25
-ssc_bank,power_mw,26.9559
-ssc_bank,setup_slack_ns,0.096814
-ssc_bank,synth_cells,15485
-ssc_bank,timed_endpoints,19466
-ssc_bank,wire_length_um,155719
+ssc_bank,power_mw,26.9578
+ssc_bank,setup_slack_ns,0.094835
+ssc_bank,synth_cells,15477
+ssc_bank,timed_endpoints,19476
+ssc_bank,wire_length_um,155788
 ssc_top,bench_accesses_per_cycle,4
-ssc_top,bench_fill_overlap_cycles,29
+ssc_top,bench_fill_overlap_cycles,28
 ssc_top,bench_load_hit_max_cycles,6
-ssc_top,bench_peak_end_ns,1996.25
-ssc_top,bench_peak_start_ns,1596.25
+ssc_top,bench_peak_end_ns,2006.25
+ssc_top,bench_peak_start_ns,1606.25
 ssc_top,bench_region_max_cycles,4
-ssc_top,bench_second_misses,56
+ssc_top,bench_saturation_event_backlog_min,7
+ssc_top,bench_saturation_holes,0
+ssc_top,bench_saturation_loads_followed_after_an_error,0
+ssc_top,bench_second_misses,57
 ssc_top,cell_area_um2,4425.9
 ssc_top,core_area_um2,75483.8
 ssc_top,die_area_um2,76098
@@ -33,7 +39,7 @@ ssc_top,exceptions,19
 ssc_top,hold_slack_ns,0.013758
 ssc_top,max_delays_ns,3.75
 ssc_top,period_ns,1.25
-ssc_top,power_mw,127.403
+ssc_top,power_mw,127.41
 ssc_top,setup_slack_ns,0.058444
 ssc_top,synth_cells,22474
 ssc_top,timed_endpoints,25107
