@@ -48,6 +48,13 @@ Each timing view of the top is written in a session of its own from sign-off's p
 
 ``make check-views`` reads the views back from the hand-off. It compares the ports, directions, layers and clock pins of each abstract and timing view with the routed layout. It times a core netlist that holds the top alone, through the top's abstract and views, and holds the worst setup and hold of the port paths at each corner within 8 ps of sign-off's. On the release build (run 13) it passes for both levels: the top's port paths read between 0.92 ps worse and 0.44 ps better through its views than in sign-off at every corner. It also times the top's netlist with the banks' abstract and views and holds the result against the flat timing of both netlists. ``make check-views-bad`` shows that the check fails on a view with a port missing and on swapped corners.
 
+Release 1.1 changes the bank's input queue only (its ready rule, specification, Bank pipeline rules), as an ECO of release 1.0's layouts. For the integrator:
+
+* The top's pins, their shapes and order, its outline, abstract, netlist, placement, clock tree and wires are release 1.0's. The top's GDS differs only inside the four banks.
+* The bank's abstract is unchanged. Its timing views and netlist change: two flops and seven gates were added and three gates removed next to ``req_ready``, and the figures of the views moved by the small amounts that the check-views read-back shows.
+* Each bank's scan chain 1 (chain 4 + 2b of the top) is two flops longer, 1,792 in place of 1,790, and the top holds 18,462 scan flops in all. Test patterns of release 1.0 do not apply.
+* ``req_ready`` of a bank, inside the block, rises earlier after a backlog; nothing at the top's pins depends on it beyond the throughput that the interface specification states.
+
 Pins
 ----
 

@@ -112,7 +112,7 @@ BANK_ECO_CELLS := eco* *__eco* u_queue.ready_history*
 bank-eco-picture:
 	@test -f $(BANK_FINAL).def || { echo "eco: no patched bank $(BANK_FINAL).def; run make bank-eco first"; exit 1; }
 	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$(BANK_FINAL).def PICTURE_PNG=$(CURDIR)/$(BANK_ECO_PICTURE) \
-	  PICTURE_HIGHLIGHT='$(BANK_ECO_CELLS)' PICTURE_MARGIN=60 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_HIGHLIGHT='$(BANK_ECO_CELLS)' PICTURE_SIGNALS=0 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init scripts/picture.tcl > $(BANK_ECO_LOGS)/picture.log 2>&1 || { tail -20 $(BANK_ECO_LOGS)/picture.log; exit 1; }
 	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$(BANK_FINAL).def PICTURE_PNG=$(CURDIR)/$(BANK_ECO_PATCH_PICTURE) \
 	  PICTURE_HIGHLIGHT='$(BANK_ECO_CELLS)' PICTURE_MARGIN=4 PICTURE_SIGNALS=0 QT_QPA_PLATFORM=offscreen \

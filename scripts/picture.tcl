@@ -3,8 +3,8 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells given by name patterns are highlighted, and the picture shows the
-# box around them with a margin
+# cells given by name patterns are highlighted; with a margin, the picture
+# shows only the box around them
 set area {}
 if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
   set block [ord::get_db_block]
@@ -28,11 +28,19 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
   foreach pattern $::env(PICTURE_HIGHLIGHT) {
     select -type Inst -name $pattern -highlight 0
   }
+}
+if {[info exists xs] && [info exists ::env(PICTURE_MARGIN)]} {
   set margin [expr {$::env(PICTURE_MARGIN) * $units}]
   set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($units)}] \
                  [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($units)}] \
                  [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($units)}] \
                  [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($units)}]]
+}
+if {![llength $area]} {
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+                 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
 }
 
 # cells and macros without the supply grid
