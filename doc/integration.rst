@@ -46,7 +46,7 @@ The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Sign-
 
 Each timing view of the top is written in a session of its own from sign-off's parasitics and the SDC that sign-off read, without a port driver and with ``scan_mode`` free (Known limits). The session then holds ``scan_mode`` low again, sets sign-off's driver on every input and records its figures and the arrivals at the reference registers of the port budgets in ``ssc_top_<corner>.budgets.tsv``. The reference registers are the ones that sign-off picked at each corner, as ``sdc/`` names them. The bank's views are those that the top's sign-off read.
 
-``make check-views`` reads the views back from the hand-off. It compares the ports, directions, layers and clock pins of each abstract and timing view with the routed layout. It times a core netlist that holds the top alone, through the top's abstract and views, and holds the worst setup and hold of the port paths at each corner within 8 ps of sign-off's. On the release build (run 13) it passes for both levels: the top's port paths read between 0.92 ps worse and 0.44 ps better through its views than in sign-off at every corner. It also times the top's netlist with the banks' abstract and views and holds the result against the flat timing of both netlists. ``make check-views-bad`` shows that the check fails on a view with a port missing and on swapped corners.
+``make check-views`` reads the views back from the hand-off. It compares the ports, directions, layers and clock pins of each abstract and timing view with the routed layout. It times a core netlist that holds the top alone, through the top's abstract and views, and holds the worst setup and hold of the port paths at each corner within 8 ps of sign-off's. On the release builds (runs 13 and 14) it passes for both levels: the top's port paths read between 0.92 ps worse and 0.44 ps better through its views than in sign-off at every corner. It also times the top's netlist with the banks' abstract and views and holds the result against the flat timing of both netlists. ``make check-views-bad`` shows that the check fails on a view with a port missing and on swapped corners.
 
 Release 1.1 changes the bank's input queue only (its ready rule, specification, Bank pipeline rules), as an ECO of release 1.0's layouts. For the integrator:
 
@@ -109,7 +109,7 @@ Clocks
      - 75 ps
      - 8 ps
 
-The uncertainties hold jitter and margin. The views carry no derate, and sign-off derates every cell and net by 5% early and late, the views of the banks included. The core must time the block's views with the same derates. Inside the block the clock skew over the top's registers and the banks' port registers is 23.4 ps at SS and 19.1 ps at FF, and 20.0 ps over a bank's registers and SRAM clock pins, against the specification's 30 ps (run 12, and the release build of run 13).
+The uncertainties hold jitter and margin. The views carry no derate, and sign-off derates every cell and net by 5% early and late, the views of the banks included. The core must time the block's views with the same derates. Inside the block the clock skew over the top's registers and the banks' port registers is 23.4 ps at SS and 19.1 ps at FF, and 20.0 ps over a bank's registers and SRAM clock pins, against the specification's 30 ps (run 12, and the release builds of runs 13 and 14).
 
 The insertion delays below are those of the timing views, and the budget references are the clock arrivals at the register from which the port budgets count (next section). Both are counted from the block's clock pin and given for the edge that sign-off's driver (``BUFx2_ASAP7_75t_R``) gives the pin. The views give the insertion delay of any other edge.
 
@@ -323,7 +323,7 @@ Known limits
    * - The timing views are of the functional mode.
      - Shift timing is covered by sign-off's reports only.
    * - The views are written by the layout tool's timer, which, unlike sign-off's, does not carry the slew of a net held constant by case analysis into the gate that the net enters. With ``scan_mode`` held low, one such net (252 ps of slew at SS) made the ``ret_done`` path 8.4 ps faster in the SS view than in sign-off. The views are therefore written with ``scan_mode`` free.
-     - Every arc takes the worst slew of its gates' inputs, so a port path reads up to 0.92 ps worse through the views than in sign-off (run 13), and never better by more than 0.44 ps. Arcs that only ``scan_mode`` opens are in the views too; the core holds ``scan_mode`` low in operation.
+     - Every arc takes the worst slew of its gates' inputs, so a port path reads up to 0.92 ps worse through the views than in sign-off (runs 13 and 14), and never better by more than 0.44 ps. Arcs that only ``scan_mode`` opens are in the views too; the core holds ``scan_mode`` low in operation.
    * - The protection tables' SRAMs have a typical view only.
      - Their paths and their power are estimates, derated by 10%.
    * - The banks' timing views are written from the layout flow's parasitics.

@@ -1,5 +1,146 @@
-Kirkenes-SSC release 1.0
-========================
+Kirkenes-SSC releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 87e04a0 of this repository, tagged ``v1.1``. It
+removes release 1.0's one shortfall against the requirements' throughput
+item, the two idle cycles of a saturated bank after a second write-buffer
+stall, by a new ready rule in the bank's input queue. The change was made as
+a functional ECO on release 1.0's routed databases: the bank's layout is
+patched and the top's is kept whole (run 14, ``runs/14_release_1_1_eco.rst``).
+``make signoff`` ran from a clean clone of the release commit, with an empty
+build folder, and then the hand-off, its read-back, the exit criteria and
+sign-off's release bars ran on the same build.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: ``rtl/ssc_bank_queue.sv`` only. ``req_ready`` counts the requests on
+  their way through the top in two new history flops and rises whenever the
+  bank's five places can take them and one more (specification, Bank
+  pipeline rules). The RTL is frozen at commit 4cbf55c.
+* Bank layout: release 1.0's routed bank, patched by ``make bank-eco``: 9
+  cells added, 3 removed, none resized or moved, 35 nets rerouted; the two
+  new flops are on the clock tree's leaf beside ``req_ready`` and on scan
+  chain 1, which now holds 1,792 flops.
+* Top layout: release 1.0's, kept whole (netlist, placement, clock tree,
+  wires, pins and outline); its GDS is merged again around the new bank.
+* Pins, outline, budgets, LEF abstracts: unchanged. The bank's timing views
+  change only in their figures.
+* Verification: the directed run ``+test=saturation``, the queue model, and
+  design review rows Q1 to Q11.
+
+Start of the ECO
+~~~~~~~~~~~~~~~~
+
+``make eco-start`` rebuilds release 1.0 from tag ``v1.0`` (commit 0dcf88a)
+in ``build/release_1_0`` and fails unless the tag exists and these digests
+match (``flow/eco/release_1_0.sha256``; the GDS digest is the SHA-256 of the
+stream with the dates of the library and its structures set to zero,
+``scripts/gds_digest.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``ssc_bank`` final DEF
+     - ``ecb8290d73832ba410d73eba1a6cd6ac0524a898382b73766635ca7dc9b85038``
+   * - ``ssc_bank`` final GDS
+     - ``6948cc883252faf32e185501dc04427960e442447dc4247c1428ff7ebe1e08df``
+   * - ``ssc_top`` final DEF
+     - ``b6790068941aa46dbfe1e0f38045cba2fe1f83c877bf9d1c864129e22555e938``
+   * - ``ssc_top`` final GDS
+     - ``efc3d06eac2917b4be66be1348fa275023241d9b18fad2cae6f2396161df4054``
+
+The release build's final layouts have these digests, taken the same way;
+the top's DEF is release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``ssc_bank`` final DEF
+     - ``2950c1ec6cf946ce6ce867c0e04527f2d9cfe072c52bbe0438412ed22a7836dc``
+   * - ``ssc_bank`` final GDS
+     - ``534f3507c72bfd65ee5201b594457ea60dd83c6aa972bc1caed5cc8b82ff9748``
+   * - ``ssc_top`` final DEF
+     - ``b6790068941aa46dbfe1e0f38045cba2fe1f83c877bf9d1c864129e22555e938``
+   * - ``ssc_top`` final GDS
+     - ``82f6e9609df70d9137783d1e6b99ef54d349f4ee0219db3e0454e48f425145b3``
+
+Results
+~~~~~~~
+
+All figures are those of the release build (run 14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``ssc_bank``
+     - ``ssc_top``
+   * - whole sign-off run
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 30 checks passed
+   * - release bars (``--release``)
+     - SIGNOFF PASS, 30 checks passed, nothing open
+     - SIGNOFF PASS, 30 checks passed, nothing open
+   * - frozen
+     - 9 cells added, 3 removed, 0 resized, 0 moved, 35 nets rerouted
+     - kept whole: the final DEF is release 1.0's
+   * - setup and hold slack, worst of every mode and corner
+     - +94.8 ps, +13.3 ps
+     - +58.4 ps, +13.8 ps
+   * - power at the workload peak
+     - 26.96 mW
+     - 127.4 mW with four banks
+   * - static IR drop, sign-off's own
+     - 0.53%
+     - 1.51%
+   * - routed utilization
+     - 55.8%
+     - 64.3%
+   * - mutants caught, all and control
+     - 30 of 30, 16 of 20
+     - 26 of 30, 20 of 20
+
+The project's checks on the final layouts pass: clamps (1,620 of 1,620
+bits), the four-state power cycle, reset from unknown, SLVT share (0.6% and
+6.5%), scan chains (18,462 flops on 11 chains), flat timing across the
+levels (setup +56.7 ps, hold +13.3 ps), clock skew across the levels
+(23.4 ps at SS), supply LVS and channels. The exit criteria pass with
+release 1.0's figures: static IR drop at 1.25 times the peak at most 2.56%
+on a rail (``VSS``), against 3%. The hand-off of 73 files reads back: the
+bank's views time the top from 5 ps better to 15 ps worse than flat, and
+the top's views hold every port path within 0.92 ps of sign-off. The start
+check fails, as it must, on a changed digest, a missing tag and a cut GDS
+(``make eco-start-check-bad``).
+
+Open items
+~~~~~~~~~~
+
+* Mutants that sign-off lists as survivors: in the bank three of release
+  1.0 and the ready rule's take term stuck at 0, which shows only after an
+  edge that the top leaves empty (run record 14); at the top those of
+  release 1.0, traced in run record 12.
+* The saturation run has no phase with every port alternating between two
+  banks, and does not count exactly the idle edges that the specification
+  allows after an edge that the top leaves empty.
+* The order in which two waiting fills are installed is reachable only in
+  the pipeline model, not from the top's pins.
+* The first AHB transfer may start only at the third rising edge of
+  ``hclk`` after ``hrst_n`` rises.
+* The SRAMs' views are typical only, so slack next to them, power and IR
+  drop are estimates; the SRAM powers are the requirements' estimates.
+* The timing views are of the functional mode only, and the top's are
+  written with ``scan_mode`` free (integration notes, Known limits).
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 0dcf88a of this repository. ``make signoff`` ran from a
 clean clone of that commit, with an empty build folder, and then the
@@ -8,7 +149,7 @@ on the same build (run 13, ``runs/13_release.rst``). Later commits change
 only documents and run records.
 
 Contents
---------
+~~~~~~~~
 
 * RTL of ``ssc_top`` and ``ssc_bank``, frozen at commit 753db27, with
   ``SETS`` = 64: four banks of 2-way, 64 sets of 32-byte lines, committed
@@ -27,7 +168,7 @@ Contents
   and the design review, in ``doc/``.
 
 Results
--------
+~~~~~~~
 
 All figures are those of the release build (run 13).
 
@@ -69,7 +210,7 @@ better to 15 ps worse than flat, and the top's views hold every port path
 within 0.92 ps of sign-off at SS, TT and FF.
 
 Open items
-----------
+~~~~~~~~~~
 
 * Sign-off's mutants check lists survivors at both levels, each traced in
   run record 12: equivalent or unreachable at the top's pins, except an open

@@ -598,7 +598,7 @@ The self-checking testbench drives ``ssc_top`` from the interface specification 
    * - ``+test=protect``
      - AHB registers and table, faults, ``stN_page_valid``, error responses
    * - ``+test=reset_clk``, ``+test=reset_hclk``
-     - each reset alone in mid-traffic, then an access at the first cycle the interface allows; ``rst_n`` with two fills outstanding
+     - each reset alone in mid-traffic, then an access at the first cycle the interface allows; ``rst_n`` with two fills outstanding; PROT_EN unchanged by a CTRL write refused during ``rst_n``
    * - ``+test=sleep``
      - sleep and wake with dirty lines, a sleep request in an open region, flushes after two fills; ``pwr_sleep_ack`` held cycle-exactly to the flush's last writeback and to the closing of the ports
    * - ``+test=directed``
@@ -609,6 +609,8 @@ The self-checking testbench drives ``ssc_top`` from the interface specification 
      - the protocol models' ``sleep_commit_store`` and ``rollback_during_replay``
    * - ``+test=write_buffer`` (seed 22)
      - fixed forwarding and straight-write cases for every bank, way and copy; a stream into each bank whose every load return cycle is held to one access a cycle and the stalls that the interface names; all four ports on one bank at a time with short regions; dirty victims whose fill comes in the cycle after the request
+   * - ``+test=saturation`` (with ``write_buffer`` in one run, ``+test=write_buffer,saturation``, seed 22)
+     - one bank, then two, saturated from every port: each accepted request through the rate model, and every edge held to one access but the stalls listed under Bank pipeline rules; 13 requests accepted behind a held miss; a commit and a rollback 0 to 15 cycles after a held miss; an overflow, the sleep flush and ``rst_n`` with the queue full
    * - ``+test=clamps`` (four-state runs only)
      - every bank output forced unknown, or to ones in a two-state simulator, while ``VDD_SC`` is off, with the top's outputs held to their clamped values; it needs a harness around the bench, so it runs in ``make bench-four-state`` and not in sign-off
 

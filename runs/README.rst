@@ -187,9 +187,28 @@ the router's markers, and the deck's result follows in brackets.
      - 0 (deck passed)
      - 48,534 (64.3%)
 
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
-from the whole runs of record 12 (commit 2806654), and later whole runs are
-held to it within 2%; the release runs of record 13 matched it.
+   * - `14 <14_release_1_1_eco.rst>`_
+     - ssc_bank, release 1.1: ECO of run 13's layout, release build from a clean checkout
+     - whole sign-off run and release bars, PASS
+     - 0 (+94.8 worst slack)
+     - 0
+     - +13.3
+     - 0
+     - 0 (deck passed)
+     - 5,822 (55.8%)
+   * - `14 <14_release_1_1_eco.rst>`_
+     - ssc_top, release 1.1: run 13's layout kept whole, GDS merged again
+     - whole sign-off run and release bars, PASS
+     - 0 (+58.4 worst slack)
+     - 0
+     - +13.8
+     - 0
+     - 0 (deck passed)
+     - 48,534 (64.3%)
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option,
+last from the whole runs of release 1.1's layouts before its release build
+(record 14, commit ccd3d9c), and later whole runs are held to it within 2%.
+The release runs of records 13 and 14 matched the file of their commit.
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
