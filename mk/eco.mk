@@ -24,22 +24,27 @@ eco-start:
 	  > $(ECO_START)/build.log 2>&1 || { tail -30 $(ECO_START)/build.log; exit 1; }
 	$(MAKE) --no-print-directory eco-start-check
 
+# digests of final layouts: digest_check LIST FOLDER NAME
+# Each line of LIST gives the SHA-256, the kind (def, or gds for the stream
+# digest without its dates) and the file under FOLDER.
+digest_check = test -f $(1) || { echo "digest: $(1) is missing"; exit 1; }; \
+  status=0; \
+  while read -r expected kind file; do \
+    path=$(2)/$$file; \
+    if [ ! -f $$path ]; then echo "digest: $$path is missing"; status=1; continue; fi; \
+    case $$kind in \
+      def) actual=$$(sha256sum < $$path | cut -c1-64) ;; \
+      gds) actual=$$(python3 scripts/gds_digest.py $$path | cut -c1-64) ;; \
+      *) echo "digest: unknown kind $$kind"; status=1; continue ;; \
+    esac; \
+    if [ "$$actual" = "$$expected" ]; then echo "eco: $$file matches $(3)"; \
+    else echo "eco: $$file differs from $(3) ($$actual, recorded $$expected)"; status=1; fi; \
+  done < $(1); \
+  exit $$status
+
 # the rebuilt start against the recorded digests
 eco-start-check:
-	@test -f $(ECO_START_DIGESTS) || { echo "eco: $(ECO_START_DIGESTS) is missing"; exit 1; }
-	@status=0; \
-	while read -r expected kind file; do \
-	  path=$(ECO_START_BUILD)/$$file; \
-	  if [ ! -f $$path ]; then echo "eco: $$path is missing"; status=1; continue; fi; \
-	  case $$kind in \
-	    def) actual=$$(sha256sum < $$path | cut -c1-64) ;; \
-	    gds) actual=$$(python3 scripts/gds_digest.py $$path | cut -c1-64) ;; \
-	    *) echo "eco: unknown digest kind $$kind"; status=1; continue ;; \
-	  esac; \
-	  if [ "$$actual" = "$$expected" ]; then echo "eco: $$file matches $(ECO_TAG)"; \
-	  else echo "eco: $$file differs from $(ECO_TAG) ($$actual, recorded $$expected)"; status=1; fi; \
-	done < $(ECO_START_DIGESTS); \
-	exit $$status
+	@$(call digest_check,$(ECO_START_DIGESTS),$(ECO_START_BUILD),$(ECO_TAG))
 
 # bank ECO
 # The changed RTL is synthesized as usual, and the patch takes from that
@@ -118,3 +123,27 @@ bank-eco-picture:
 	  PICTURE_HIGHLIGHT='$(BANK_ECO_CELLS)' PICTURE_MARGIN=4 PICTURE_SIGNALS=0 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init scripts/picture.tcl > $(BANK_ECO_LOGS)/picture_patch.log 2>&1 || { tail -20 $(BANK_ECO_LOGS)/picture_patch.log; exit 1; }
 	@grep -h "^picture:" $(BANK_ECO_LOGS)/picture.log
+
+# release 1.2 keeps release 1.1's layouts of both levels
+# Its changes are in the testbench, the models and the hand-off, so the final
+# DEF and GDS of each level must match the digests that release 1.1 recorded.
+KEPT_DIGESTS := flow/eco/release_1_1.sha256
+KEPT_RELEASE := v1.1
+LAYOUTS_BUILD := build
+
+.PHONY: layouts-check layouts-check-bad
+layouts-check:
+	@$(call digest_check,$(KEPT_DIGESTS),$(LAYOUTS_BUILD),$(KEPT_RELEASE))
+
+# seen to fail on a changed digest and on a changed bank DEF
+layouts-check-bad:
+	@rm -rf build/layouts_bad && mkdir -p build/layouts_bad
+	sed '2s/^./0/' $(KEPT_DIGESTS) | sed '2s/^00/11/' > build/layouts_bad/digests.sha256
+	$(MAKE) --no-print-directory layouts-check KEPT_DIGESTS=build/layouts_bad/digests.sha256 > build/layouts_bad/digest.log 2>&1; \
+	  test $$? -ne 0 && grep -q "differs from" build/layouts_bad/digest.log && echo "layouts-check: fails on a changed digest, as it must"
+	head -1 $(KEPT_DIGESTS) > build/layouts_bad/bank_def.sha256
+	def=$$(awk '{print $$3}' build/layouts_bad/bank_def.sha256); mkdir -p build/layouts_bad/tree/$$(dirname $$def) && \
+	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN ssc_bank_changed ;/' build/$$def > build/layouts_bad/tree/$$def
+	$(MAKE) --no-print-directory layouts-check KEPT_DIGESTS=build/layouts_bad/bank_def.sha256 \
+	  LAYOUTS_BUILD=build/layouts_bad/tree > build/layouts_bad/layout.log 2>&1; \
+	  test $$? -ne 0 && grep -q "differs from" build/layouts_bad/layout.log && echo "layouts-check: fails on a changed bank DEF, as it must"

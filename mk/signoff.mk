@@ -26,11 +26,13 @@ signoff:
 	test $$failed -eq 0
 
 # both levels to GDS: release 1.0 from its tag, the bank's ECO with its views,
-# and the frozen top with its GDS merged again around the new bank
+# and the frozen top with its GDS merged again around the new bank; the final
+# layouts must be release 1.1's
 signoff-build:
 	@if [ "$(SIGNOFF_FRESH)" = 1 ]; then $(MAKE) --no-print-directory signoff-clean; fi
 	$(MAKE) --no-print-directory bank-handoff
 	$(MAKE) --no-print-directory top-frozen
+	$(MAKE) --no-print-directory layouts-check
 	$(MAKE) --no-print-directory top-handoff
 
 signoff-clean: clean-bank top-clean
