@@ -68,7 +68,7 @@
       "+test=reset_clk",
       "+test=reset_hclk",
       "+test=sleep",
-      "+test=directed",
+      "+test=directed,returns",
       "+test=writeback_hazard",
       "+test=model_findings",
       "+test=write_buffer,saturation +seed=22"

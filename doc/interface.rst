@@ -147,7 +147,7 @@ Load ports (``ld0_``, ``ld1_``)
    * - ``ldN_ready``
      - out
      - 1
-     - registered; high when the port queue has a free entry and the port's return queue can take one more load
+     - registered; high when the port queue has a free entry and fewer than nine of the port's accepted loads are still to be taken by the load-store unit (the return queue's eight entries and the return register)
    * - ``ldN_addr``
      - in
      - 40

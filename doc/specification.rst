@@ -603,6 +603,8 @@ The self-checking testbench drives ``ssc_top`` from the interface specification 
      - sleep and wake with dirty lines, a sleep request in an open region, flushes after two fills; ``pwr_sleep_ack`` held cycle-exactly to the flush's last writeback and to the closing of the ports
    * - ``+test=directed``
      - review rows R1 to R3 and S4, two stores to one word at one edge
+   * - ``+test=returns`` (with ``directed`` in one run, ``+test=directed,returns``)
+     - the return path: two banks answering one load port in the same cycle, on one port and on both; ``ldN_rready`` held low for 1, 2, 5 and 12 cycles with loads of two banks outstanding, on one port and on both; ``ldN_rready`` high every other cycle and at random; a held miss keeping its credit. Every load is held to its exact return cycle and every cycle's ``ldN_ready`` to the credit rule of the interface specification (Load ports)
    * - ``+test=writeback_hazard``
      - a committed word in the write buffer when its line is evicted or flushed
    * - ``+test=model_findings``
