@@ -141,8 +141,8 @@ Under saturation the top sends a request at every edge that ``req_ready`` allows
 * a miss, from the edge at which B2 finds it until its replay, the answer of a load from the fill line, or the drop of a store that overflows, and the replay edge itself, which takes no request from the queue;
 * a commit or rollback, which waits until no older request is held and is followed by the requests that the top held back behind it;
 * a flush, and reset, during which ``req_ready`` is low;
-* an edge at which the top sends no request to the bank: no port holds one, the head of a port queue waits for another bank, or the oldest request is a faulting store, which the top does not send;
-* up to four edges after an edge at which the top registers no request for the bank although ``req_ready`` allowed one (six after that ``req_ready`` edge), because the bank counts the request as on its way for three edges.
+* an edge at which the top sends no request to the bank: no port holds one, the head of a port queue waits for another bank (so a younger request for this bank behind it, or behind an older request for this bank that waits so, is held), the store heads are held for the cycle in which a table command is carried out (which holds the younger loads for the same bank too), or the oldest request is a faulting store, which the top does not send;
+* the idle edges owed to such empty edges, because the bank counts a request as on its way for three edges. Let n be the requests that the bank holds and has on their way after an edge: the queue and the boundary register, the stage-2 register, the top's registered ``req_ready`` and ``req_ready`` itself. A bank that stalls no more and is sent a request at every edge that ``req_ready`` allows idles at exactly max(0, 4 - n) of the next three edges (of the next four after reset, or after an edge that is both a stall and an empty edge). An empty edge without a stall adds exactly one owed idle edge when n is at most 3 after it and none otherwise, and a stall adds none, so every empty edge costs at most one idle edge.
 
 The rule replaces the release 1.0 rule, which raised ``req_ready`` only when at most one request was left in the queue after the edge and did not count the requests on their way. With every port saturating one bank, a second write-buffer stall before the backlog of the first had drained filled the queue, and the bank then took no access for two cycles while ``req_ready`` returned.
 
@@ -492,7 +492,7 @@ The following are errors:
 
 The last is allowed only when the boundary register is empty because reset, the closed clamp or a flush held low the ``req_ready`` that would have let its request in. Liveness is checked for the flush, which must be able to start once requested.
 
-A request carries no payload, so the model checks counts and timing but not order, which the queue keeps by construction. It leaves out commits and rollbacks in the queue, the other banks and the crossbar's arbitration, and the one edge by which the bank's reset follows the top's, which adds one ordinary edge before the reset. Reset is taken as one step, so the reset enable of the boundary register's clock gate is not checked. A flush ends only with a reset, as in sleep, and a reset is taken only while no flush waits to start. Such a reset leads to the same reset state as any other, and leaving it out keeps a reset from meeting the liveness check. The run explores 298 states (1,161 rules fired) in under a second on four threads.
+A request carries no payload, so the model checks counts and timing but not order, which the queue keeps by construction. It leaves out commits and rollbacks in the queue, and the other banks and the crossbar's arbitration, which the pair model below adds, and the one edge by which the bank's reset follows the top's, which adds one ordinary edge before the reset. Reset is taken as one step, so the reset enable of the boundary register's clock gate is not checked. A flush ends only with a reset, as in sleep, and a reset is taken only while no flush waits to start. Such a reset leads to the same reset state as any other, and leaving it out keeps a reset from meeting the liveness check. The run explores 298 states (1,161 rules fired) in under a second on four threads.
 
 .. list-table:: Queue model rules
    :header-rows: 1
@@ -511,6 +511,34 @@ A request carries no payload, so the model checks counts and timing but not orde
      - request arrives after the flush has started
 
 With ``READY_COUNTS_IN_FLIGHT`` off and no flush, the shortest failure is the case that the rule replaced. Two stalls under saturation lower ``req_ready``, the bank drains its queue, and it finds nothing to take before the request let in by the returning ``req_ready`` arrives.
+
+The pair model checks the same loop with two banks behind the four port queues. The whole loop in one state space does not finish within the models' time limit, so it is checked in two halves joined at ``req_ready`` and ``req_valid``, each taking every behaviour of the other as its input. The crossbar half holds the two-entry port queues with their registered ready, the age order and the grant into stage 2. At each edge each port offers a request for either bank or none, or under saturation one at every edge at which it can accept, and each bank's registered ``req_ready`` is high or low at will. The bank half holds one bank as in the queue model, without flush and clamp, with the top's registered ready and stage 2, and the top sends at will at the edges that its registered ready allows. An allowed edge without a request is an empty edge. Table commands, the commit barrier and faulting stores only hold requests back, so the free sends of the bank half cover them. The age order is kept for each bank as the list of ports that hold its waiting requests, oldest first. A grant compares a request only with older requests for the same bank, so this is exact, and the order between requests for different banks is left out.
+
+The errors are a push into a full port queue, a request sent while an older one for its bank waits, two requests to one bank or two pops from one port at one edge, a bank left empty while its oldest request is at a head, and a bank whose oldest request is not at a head without the head in front of it being the other bank's oldest. The last means that the oldest request of all is always at a head, so no wait is circular. The errors of the queue model apply too, as do ``req_ready`` low after an edge without a stall and any idle edge other than those owed. The owed edges are counted as Bank pipeline rules gives them (max(0, 4 - n) within three edges, four after reset or after an edge that is both a stall and an empty edge), as exact equalities at every edge: the model fails with 3 or 5 in place of 4, or with either window one edge shorter. Liveness is checked for every port head. The run explores 254,157 states (2,707,686 rules fired) in 73 s on four threads.
+
+.. list-table:: Pair model rules
+   :header-rows: 1
+
+   * - rule
+     - failure with the rule off
+   * - ``OLDEST_FIRST``: a head is granted only when no older request for its bank waits
+     - request sent ahead of an older request for its bank
+   * - ``GRANT_HEAD_ONLY``: only the head of a port queue is granted
+     - port pops two requests at one edge
+   * - ``READY_GATES_GRANT``: the top sends only while its registered ``req_ready`` is high
+     - bank idles other than its owed edges
+   * - ``PORT_ACCEPTS_INTO_FREE_ENTRY``: a port's ready is registered from its entries after the edge
+     - push into a full port queue
+   * - ``READY_COUNTS_IN_FLIGHT``: ``req_ready`` counts the requests on their way
+     - ``req_ready`` low after an edge without a stall
+   * - ``READY_COUNTS_THIRD_EDGE``: the count includes the second history flop
+     - request lost at the held boundary register
+   * - ``READY_TAKE_TERM``: ``req_ready`` stays high when the count is one over but the head is taken
+     - ``req_ready`` low after an edge without a stall
+   * - ``BOUNDARY_HOLDS_WHEN_FULL``: the boundary register keeps its request when the queue is full
+     - queue overflow
+
+Without the take term the bank takes the same edges as with it while the top sends at every edge that ``req_ready`` allows, and differs only after an empty edge. The shortest such case is ten edges long: a stall lowers ``req_ready`` one edge early at the sixth edge, every waiting request is then for the other bank at the seventh, and the bank idles at the tenth. This was found by a search over two copies of the whole loop outside the model, which is not kept; the model itself holds the take term through the ``req_ready`` error above.
 
 Findings
 ~~~~~~~~

@@ -1,7 +1,7 @@
 # protocol models, run outside ci
 
 MODEL_DIR := build/model
-MODELS := region bank_pipeline bank_queue
+MODELS := region bank_pipeline bank_queue bank_pair
 RUMUR_FLAGS := --threads 4 --pack-state off --deadlock-detection stuttering
 MODEL_TIMEOUT := 300
 
@@ -14,6 +14,8 @@ bank_pipeline_RULES := BYPASS_WRITE_BUFFER B1_SEES_REGION_OP B2_RECHECKS_SELECT 
 	MISS_UNIT_YIELDS_TO_B1 INSTALL_AHEAD_OF_SECOND_MISS
 bank_queue_RULES := READY_COUNTS_IN_FLIGHT READY_COUNTS_THIRD_EDGE BOUNDARY_HOLDS_WHEN_FULL \
 	READY_LOW_ON_FLUSH QUIET_AFTER_TWO_LOW_CYCLES
+bank_pair_RULES := OLDEST_FIRST GRANT_HEAD_ONLY READY_GATES_GRANT PORT_ACCEPTS_INTO_FREE_ENTRY \
+	READY_COUNTS_IN_FLIGHT READY_COUNTS_THIRD_EDGE READY_TAKE_TERM BOUNDARY_HOLDS_WHEN_FULL
 
 MODEL_FAULTS := $(foreach name,$(MODELS),$(addprefix $(name):,$($(name)_RULES)))
 
