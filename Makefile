@@ -31,7 +31,7 @@ BANK_FINAL ?= $(BANK_WORK)/results/asap7/ssc_bank/eco/6_final
 TOP_FINAL ?= $(CURDIR)/build/ssc_top/results/asap7/ssc_top/frozen/6_final
 TOP_NETLIST := build/synth/ssc_top/ssc_top.v
 
-.PHONY: all synth bank-place bank-equivalence bank-views bank-handoff ci ci-function ci-bank-place ci-equivalence ci-early ci-floorplan bank-picture clean-bank
+.PHONY: all synth bank-place bank-equivalence bank-views bank-handoff bank-shift-views ci ci-function ci-bank-place ci-equivalence ci-early ci-floorplan bank-picture clean-bank
 all: bank-place
 
 # continuous integration; included rules add their own targets to CI_TARGETS
@@ -176,6 +176,24 @@ bank_view = VIEW_CORNER=$(1) VIEW_LIBERTY='$(2) $(BANK_MACRO_LIBERTY)' VIEW_DB=$
   VIEW_SDC=constraints/ssc_bank_func.sdc VIEW_SPEF=$(BANK_FINAL).spef VIEW_DIR=$(BANK_VIEWS) \
   $(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_VIEWS)/$(1).log 2>&1 || { tail -20 $(BANK_VIEWS)/$(1).log; exit 1; }
 
+# shift-mode views
+# The hand-off writes them under sign-off's conditions, from its parasitics
+# and the shift SDC that it read (BANK_SHIFT_SPEF_*, BANK_SHIFT_SDC), and
+# with sign-off's constraints of each corner, which name the registers that
+# the port budgets count from (BANK_SHIFT_REFERENCE_*).
+BANK_SHIFT_VIEWS ?= $(BANK_VIEWS)/shift
+BANK_SHIFT_SDC ?= constraints/ssc_bank_shift.sdc
+BANK_SHIFT_SPEF_SLOW ?= $(BANK_FINAL).spef
+BANK_SHIFT_SPEF_FAST ?= $(BANK_FINAL).spef
+BANK_SHIFT_REFERENCE_SLOW ?=
+BANK_SHIFT_REFERENCE_FAST ?=
+BANK_VIEW_DRIVER := $(shell sed -n 's/.*set_driving_cell -lib_cell \([^ ]*\) -pin \([^ ]*\).*/\1\/\2/p' constraints/ssc_bank_func.sdc | head -1)
+
+bank_shift_view = VIEW_CORNER=$(1) VIEW_MODE=shift VIEW_LIBERTY='$(2) $(BANK_MACRO_LIBERTY)' VIEW_DB=$(BANK_FINAL).odb \
+  VIEW_SDC=$(BANK_SHIFT_SDC) VIEW_SPEF=$(3) VIEW_DIR=$(BANK_SHIFT_VIEWS) VIEW_DRIVER=$(BANK_VIEW_DRIVER) \
+  VIEW_REFERENCE_SDC=$(4) $(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_SHIFT_VIEWS)/shift_$(1).log 2>&1 \
+  || { tail -20 $(BANK_SHIFT_VIEWS)/shift_$(1).log; exit 1; }
+
 bank-handoff: bank-eco
 	@mkdir -p $(BANK_VIEWS)
 	klayout -zz -rd source=$(BANK_FINAL).gds -rd target=$(BANK_VIEWS)/ssc_bank.gds \
@@ -189,6 +207,17 @@ bank-handoff: bank-eco
 	@ls $(BANK_VIEWS)/ssc_bank*
 
 bank-views: bank-handoff
+
+# The shift views are written from the routed bank alone, so that the hand-off
+# can make them without rebuilding the bank.
+bank-shift-views:
+	@for file in $(BANK_FINAL).odb $(BANK_SHIFT_SDC) $(BANK_SHIFT_SPEF_SLOW) $(BANK_SHIFT_SPEF_FAST); do \
+	  test -s $$file || { echo "bank: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(BANK_SHIFT_VIEWS)
+	$(call bank_shift_view,slow,$(KIT_SS_LIBERTY),$(BANK_SHIFT_SPEF_SLOW),$(BANK_SHIFT_REFERENCE_SLOW))
+	$(call bank_shift_view,fast,$(KIT_FF_LIBERTY),$(BANK_SHIFT_SPEF_FAST),$(BANK_SHIFT_REFERENCE_FAST))
+	@ls $(BANK_SHIFT_VIEWS)/ssc_bank_shift_*.lib
 
 # picture of the routed bank
 bank-picture: bank-final

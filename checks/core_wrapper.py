@@ -105,5 +105,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except CheckError as error:
-        print(f"check-top-views: FAIL, cannot run: {error}")
+        print(f"core: cannot run: {error}")
         sys.exit(1)

@@ -10,10 +10,11 @@ READBACK_KIT = SS=$(filter %SEQ_RVT_SS_nldm_220123.lib,$(KIT_SS_LIBERTY)) \
   TT=$(filter %SEQ_RVT_TT_nldm_220123.lib,$(KIT_TT_LIBERTY)) FF=$(filter %SEQ_RVT_FF_nldm_220123.lib,$(KIT_FF_LIBERTY))
 READBACK_THREADS := 3
 
-.PHONY: check-views check-views-bad check-top-views check-top-views-bad check-bank-views check-bank-views-bad
+.PHONY: check-views check-views-bad check-top-views check-top-views-bad check-bank-views check-bank-views-bad \
+  check-shift-views check-bank-shift-views check-top-shift-views check-shift-views-bad
 
-check-views: check-bank-views check-top-views
-check-views-bad: check-bank-views-bad check-top-views-bad
+check-views: check-bank-views check-top-views check-shift-views
+check-views-bad: check-bank-views-bad check-top-views-bad check-shift-views-bad
 
 # top in the core
 # The core's netlist holds the top alone, each port wired to a core port of
@@ -36,10 +37,16 @@ READBACK_TOP_LIB_FF ?= $(READBACK_HANDOFF)/ssc_top/ssc_top_FF.lib
 READBACK_CORE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
 READBACK_DRIVER_LIBERTY = $(filter %INVBUF_RVT_$(1)_nldm_220122.lib.gz,$(KIT_$(1)_LIBERTY))
 
-# core session of one corner: core_session CORNER FOLDER LEF LIBERTY
-core_session = python3 -B checks/core_wrapper.py --netlist $(READBACK_HANDOFF)/ssc_top/ssc_top.v --module ssc_top \
-  --constraints $(READBACK_HANDOFF)/ssc_top/sdc/ssc_top_func_$(1).sdc \
-  --budgets $(READBACK_HANDOFF)/ssc_top/ssc_top_$(1).budgets.tsv --verilog $(2)/core.v --sdc $(2)/core_$(1).sdc \
+# a view's name in the hand-off: view_name LEVEL MODE CORNER
+view_name = $(1)$(if $(filter-out func,$(2)),_$(2))_$(3)
+
+# core session of one corner: core_session CORNER FOLDER LEF LIBERTY LEVEL MODE
+# The core holds the block alone, from the hand-off's netlist, constraints of
+# the mode and corner, and the budget references of the view's session.
+core_session = python3 -B checks/core_wrapper.py --netlist $(READBACK_HANDOFF)/$(5)/$(5).v --module $(5) \
+  --constraints $(READBACK_HANDOFF)/$(5)/sdc/$(5)_$(6)_$(1).sdc \
+  --budgets $(READBACK_HANDOFF)/$(5)/$(call view_name,$(5),$(6),$(1)).budgets.tsv \
+  --verilog $(2)/core.v --sdc $(2)/core_$(1).sdc \
   > $(2)/core_$(1).log 2>&1 && rm -f $(2)/core_$(1).tsv $(2)/core_$(1).rpt && \
   CORE_CORNER=$(1) CORE_LEFS='$(READBACK_CORE_LEFS) $(3)' CORE_LIBERTY='$(call READBACK_DRIVER_LIBERTY,$(1)) $(4)' \
   CORE_NETLIST=$(2)/core.v CORE_TOP=ssc_core CORE_BLOCK=u_block CORE_SDC=$(2)/core_$(1).sdc \
@@ -48,8 +55,8 @@ core_session = python3 -B checks/core_wrapper.py --netlist $(READBACK_HANDOFF)/s
   || { echo "core session $(1) stopped:"; tail -3 $(2)/core_$(1).log; }
 
 # the whole check: top_readback FOLDER LEF LIBERTY_SS LIBERTY_TT LIBERTY_FF
-top_readback = $(call core_session,SS,$(1),$(2),$(3)); $(call core_session,TT,$(1),$(2),$(4)); \
-  $(call core_session,FF,$(1),$(2),$(5)); \
+top_readback = $(call core_session,SS,$(1),$(2),$(3),ssc_top,func); \
+  $(call core_session,TT,$(1),$(2),$(4),ssc_top,func); $(call core_session,FF,$(1),$(2),$(5),ssc_top,func); \
   python3 -B checks/top_views.py --layout $(READBACK_TOP_SIGNOFF)/layout/final.def --lef $(2) --macro ssc_top \
   --views SS=$(3) TT=$(4) FF=$(5) --kit $(READBACK_KIT) \
   --core $(foreach corner,$(READBACK_CORNERS),$(corner)=$(1)/core_$(corner).tsv) \
@@ -127,3 +134,49 @@ check-bank-views-bad: $(READBACK)/flat/done
 	python3 -B $(CHECKS_CASES)/view_edit.py $(READBACK_BANK_LIB_SS) $(READBACK)/bank_bad/ssc_bank_SS.lib --drop-pin 'rsp_data[8]'
 	@$(call bank_readback,$(READBACK)/bank_bad,$(READBACK_BANK_LEF),$(READBACK)/bank_bad/ssc_bank_SS.lib,$(READBACK_BANK_LIB_TT),$(READBACK_BANK_LIB_FF)) || true
 	@checks/expect_failure.sh check-bank-views $(READBACK)/bank_bad/check.log
+
+# shift-mode views of both levels in the core
+# Each level's shift views are read back as the top's functional views are:
+# the block alone in the core, under sign-off's shift constraints of each
+# corner moved to the core's ports, with the worst setup and hold of the port
+# paths, over all ports and over the scan chain ports alone, held against
+# sign-off's own shift figures of that level. Each level keeps the tolerance
+# of its functional read-back: 8 ps either way for the top, and for the bank
+# 5 ps better and 15 ps worse.
+READBACK_SHIFT_CORNERS := SS FF
+READBACK_SHIFT_KIT = $(filter $(addsuffix =%,$(READBACK_SHIFT_CORNERS)),$(READBACK_KIT))
+READBACK_TOP_SHIFT_SS ?= $(READBACK_HANDOFF)/ssc_top/ssc_top_shift_SS.lib
+READBACK_TOP_SHIFT_FF ?= $(READBACK_HANDOFF)/ssc_top/ssc_top_shift_FF.lib
+READBACK_BANK_SHIFT_SS ?= $(READBACK_HANDOFF)/ssc_bank/ssc_bank_shift_SS.lib
+READBACK_BANK_SHIFT_FF ?= $(READBACK_HANDOFF)/ssc_bank/ssc_bank_shift_FF.lib
+READBACK_SHIFT_TOLERANCE_ssc_top := --tolerance $(READBACK_TOP_TOLERANCE_PS)
+READBACK_SHIFT_TOLERANCE_ssc_bank := --optimism $(READBACK_BANK_OPTIMISM_PS) --pessimism $(READBACK_BANK_PESSIMISM_PS)
+
+# the whole check: shift_readback LEVEL FOLDER LEF LIBERTY_SS LIBERTY_FF SIGNOFF
+shift_readback = $(call core_session,SS,$(2),$(3),$(4),$(1),shift); $(call core_session,FF,$(2),$(3),$(5),$(1),shift); \
+  python3 -B checks/top_views.py --name check-$(subst ssc_,,$(1))-shift-views --mode shift --layout $(6)/layout/final.def --lef $(3) \
+  --macro $(1) --views SS=$(4) FF=$(5) --kit $(READBACK_SHIFT_KIT) --core SS=$(2)/core_SS.tsv FF=$(2)/core_FF.tsv \
+  --budgets $(foreach corner,$(READBACK_SHIFT_CORNERS),$(corner)=$(READBACK_HANDOFF)/$(1)/$(1)_shift_$(corner).budgets.tsv) \
+  --signoff $(6) --group 'chains=scan_in*,scan_out*' $(READBACK_SHIFT_TOLERANCE_$(1)) > $(2)/check.log 2>&1
+
+check-shift-views: check-bank-shift-views check-top-shift-views
+
+check-bank-shift-views:
+	@rm -rf $(READBACK)/shift_bank && mkdir -p $(READBACK)/shift_bank
+	@$(call shift_readback,ssc_bank,$(READBACK)/shift_bank,$(READBACK_BANK_LEF),$(READBACK_BANK_SHIFT_SS),$(READBACK_BANK_SHIFT_FF),$(READBACK_BANK_SIGNOFF)); \
+	  status=$$?; cat $(READBACK)/shift_bank/check.log; exit $$status
+
+check-top-shift-views:
+	@rm -rf $(READBACK)/shift_top && mkdir -p $(READBACK)/shift_top
+	@$(call shift_readback,ssc_top,$(READBACK)/shift_top,$(READBACK_TOP_LEF),$(READBACK_TOP_SHIFT_SS),$(READBACK_TOP_SHIFT_FF),$(READBACK_TOP_SIGNOFF)); \
+	  status=$$?; cat $(READBACK)/shift_top/check.log; exit $$status
+
+# The bad inputs are the top's slow and fast shift views swapped, and the
+# bank's slow shift view without the scan chain output scan_out[1].
+check-shift-views-bad:
+	@rm -rf $(READBACK)/shift_bad && mkdir -p $(READBACK)/shift_bad/corner $(READBACK)/shift_bad/port
+	@$(call shift_readback,ssc_top,$(READBACK)/shift_bad/corner,$(READBACK_TOP_LEF),$(READBACK_TOP_SHIFT_FF),$(READBACK_TOP_SHIFT_SS),$(READBACK_TOP_SIGNOFF)) || true
+	@checks/expect_failure.sh check-top-shift-views $(READBACK)/shift_bad/corner/check.log
+	python3 -B $(CHECKS_CASES)/view_edit.py $(READBACK_BANK_SHIFT_SS) $(READBACK)/shift_bad/port/ssc_bank_shift_SS.lib --drop-pin 'scan_out[1]'
+	@$(call shift_readback,ssc_bank,$(READBACK)/shift_bad/port,$(READBACK_BANK_LEF),$(READBACK)/shift_bad/port/ssc_bank_shift_SS.lib,$(READBACK_BANK_SHIFT_FF),$(READBACK_BANK_SIGNOFF)) || true
+	@checks/expect_failure.sh check-bank-shift-views $(READBACK)/shift_bad/port/check.log

@@ -208,7 +208,8 @@ def views(options):
     name = options.name
     signed(options.layout, [Run(options.signoff)])
     origin = f"view session of the judged layout, with the parasitics {options.parasitics}"
-    out.put(options.lef, f"{name}/{name}.lef", origin)
+    if options.lef:
+        out.put(options.lef, f"{name}/{name}.lef", origin)
     for kind, pairs in (("lib", options.liberty), ("budgets.tsv", options.budgets)):
         for pair in pairs:
             corner, _, path = pair.partition("=")
@@ -274,9 +275,9 @@ def main():
     step.add_argument("--signoff", required=True)
     step.add_argument("--layout", required=True)
     step.add_argument("--parasitics", required=True)
-    step.add_argument("--lef", required=True)
-    step.add_argument("--liberty", nargs="+", required=True, help="CORNER=file")
-    step.add_argument("--budgets", nargs="+", required=True, help="CORNER=file")
+    step.add_argument("--lef")
+    step.add_argument("--liberty", nargs="+", required=True, help="CORNER=file, or MODE_CORNER=file for a mode other than func")
+    step.add_argument("--budgets", nargs="+", required=True, help="CORNER=file, or MODE_CORNER=file")
 
     step = steps.add_parser("manifest", help="the checksum list, with the commit and the runs")
     step.add_argument("--out", required=True)

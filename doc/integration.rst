@@ -20,9 +20,12 @@ Hand-off
    * - abstract
      - ``ssc_top.lef``
      - ``ssc_bank.lef``
-   * - timing
+   * - timing, functional mode
      - ``ssc_top_SS.lib``, ``ssc_top_TT.lib``, ``ssc_top_FF.lib``, with ``ssc_top_<corner>.budgets.tsv``
      - ``ssc_bank_SS.lib``, ``ssc_bank_TT.lib``, ``ssc_bank_FF.lib``
+   * - timing, shift mode
+     - ``ssc_top_shift_SS.lib``, ``ssc_top_shift_FF.lib``, with ``ssc_top_shift_<corner>.budgets.tsv``
+     - ``ssc_bank_shift_SS.lib``, ``ssc_bank_shift_FF.lib``, with ``ssc_bank_shift_<corner>.budgets.tsv``
    * - netlist
      - ``ssc_top.v``, and ``ssc_top.pg.v`` with supply pins
      - ``ssc_bank.v``, ``ssc_bank.pg.v``
@@ -320,11 +323,15 @@ Known limits
 
    * - limit
      - effect for the chip
-   * - The timing views are of the functional mode.
-     - Shift timing is covered by sign-off's reports only.
-   * - The views are written by the layout tool's timer, which, unlike sign-off's, does not carry the slew of a net held constant by case analysis into the gate that the net enters. With ``scan_mode`` held low, one such net (252 ps of slew at SS) made the ``ret_done`` path 8.4 ps faster in the SS view than in sign-off. The views are therefore written with ``scan_mode`` free.
+   * - The shift-mode views exist at SS and FF only, for setup at SS and hold at FF with the 100 MHz shift clocks. They are written, like sign-off's shift mode, with ``scan_mode`` and ``scan_en`` held at 1, so neither pin has an arc in them.
+     - The core must hold ``scan_mode`` and ``scan_en`` at 1 when it times shift with these views. The change of ``scan_en`` between shift and capture is timed by the functional views.
+   * - The views are written by the layout tool's timer, which, unlike sign-off's, does not carry the slew of a net held constant by case analysis into the gate that the net enters. With ``scan_mode`` held low, one such net (252 ps of slew at SS) made the ``ret_done`` path 8.4 ps faster in the SS view than in sign-off. The functional views are therefore written with ``scan_mode`` free.
      - Every arc takes the worst slew of its gates' inputs, so a port path reads up to 0.92 ps worse through the views than in sign-off (runs 13 and 14), and never better by more than 0.44 ps. Arcs that only ``scan_mode`` opens are in the views too; the core holds ``scan_mode`` low in operation.
+   * - The shift views of the top keep ``scan_mode`` held, although the layout tool's timer then drops the slew of the nets that it holds (previous row). Left free, as in the functional views, it adds the clamp enable's path from its register to the arc of every bank chain's ``scan_out``, a path that ``scan_mode`` blocks in shift.
+     - In run 15, written with ``scan_mode`` free, ``scan_out[3]`` read setup 165 ps and ``scan_out[10]`` hold 168 ps worse than sign-off at SS. Held, the worst setup and hold of the port paths read back between 0.45 ps worse and 0.35 ps better than sign-off at SS and FF, and each chain port between 2.0 ps worse and 1.5 ps better. Compared port by port, single functional inputs read hold up to 7.1 ps better than sign-off at SS, as they do through the functional views.
+   * - Inside the top's shift views the banks are timed by their functional views, as sign-off times them in both modes. The bank's shift views are written from sign-off's parasitics and the bank's shift SDC.
+     - The bank's shift views serve a reader who times the bank alone. In run 15 their worst port paths read back between 0.59 ps worse and 1.52 ps better than the bank's sign-off at SS and FF, and each chain port within 0.54 ps.
    * - The protection tables' SRAMs have a typical view only.
      - Their paths and their power are estimates, derated by 10%.
-   * - The banks' timing views are written from the layout flow's parasitics.
+   * - The banks' functional views are written from the layout flow's parasitics.
      - Paths out of a bank read about 6 ps worse through its views than flat at SS. Only the top's views serve the chip.

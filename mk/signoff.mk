@@ -62,9 +62,9 @@ signoff-checks:
 
 # hand-off of both levels
 # Everything comes from the layouts that the last whole sign-off runs judged,
-# and from those runs. The top's views are written again under sign-off's
-# conditions, from its parasitics and the SDC that it read, so the hand-off
-# needs both runs to have passed.
+# and from those runs. The top's views, and the shift-mode views of both
+# levels, are written again under sign-off's conditions, from its parasitics
+# and the SDCs that it read, so the hand-off needs both runs to have passed.
 HANDOFF ?= build/handoff
 HANDOFF_TOP_VIEWS ?= build/handoff_views
 HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_LOGS)/ssc_top
@@ -72,6 +72,7 @@ HANDOFF_BANK_SIGNOFF ?= $(SIGNOFF_LOGS)/ssc_bank
 HANDOFF_TOP_LAYOUT ?= $(TOP_FINAL)
 HANDOFF_BANK_LAYOUT ?= $(BANK_FINAL)
 HANDOFF_BANK_VIEWS ?= build/ssc_bank/views
+HANDOFF_BANK_SHIFT_VIEWS ?= $(HANDOFF_TOP_VIEWS)/ssc_bank
 HANDOFF_GATHER := python3 checks/handoff_gather.py
 
 handoff:
@@ -81,6 +82,16 @@ handoff:
 	  --lef $(HANDOFF_BANK_VIEWS)/ssc_bank.lef --liberty SS=$(HANDOFF_BANK_VIEWS)/ssc_bank_slow.lib \
 	  TT=$(HANDOFF_BANK_VIEWS)/ssc_bank_typical.lib FF=$(HANDOFF_BANK_VIEWS)/ssc_bank_fast.lib \
 	  --sdc func=constraints/ssc_bank_func.sdc shift=constraints/ssc_bank_shift.sdc --upf power/ssc_bank.upf
+	$(MAKE) --no-print-directory bank-shift-views BANK_FINAL=$(HANDOFF_BANK_LAYOUT) BANK_SHIFT_VIEWS=$(HANDOFF_BANK_SHIFT_VIEWS) \
+	  BANK_SHIFT_SDC=$(HANDOFF)/ssc_bank/ssc_bank_shift.sdc BANK_SHIFT_SPEF_SLOW=$(HANDOFF_BANK_SIGNOFF)/parasitics/SS.spef \
+	  BANK_SHIFT_SPEF_FAST=$(HANDOFF_BANK_SIGNOFF)/parasitics/FF.spef \
+	  BANK_SHIFT_REFERENCE_SLOW=$(HANDOFF)/ssc_bank/sdc/ssc_bank_shift_SS.sdc \
+	  BANK_SHIFT_REFERENCE_FAST=$(HANDOFF)/ssc_bank/sdc/ssc_bank_shift_FF.sdc
+	$(HANDOFF_GATHER) views --out $(HANDOFF) --name ssc_bank --signoff $(HANDOFF_BANK_SIGNOFF) \
+	  --layout $(HANDOFF_BANK_LAYOUT).def --parasitics $(HANDOFF_BANK_SIGNOFF)/parasitics \
+	  --liberty shift_SS=$(HANDOFF_BANK_SHIFT_VIEWS)/ssc_bank_shift_slow.lib shift_FF=$(HANDOFF_BANK_SHIFT_VIEWS)/ssc_bank_shift_fast.lib \
+	  --budgets shift_SS=$(HANDOFF_BANK_SHIFT_VIEWS)/ssc_bank_shift_slow.budgets.tsv \
+	  shift_FF=$(HANDOFF_BANK_SHIFT_VIEWS)/ssc_bank_shift_fast.budgets.tsv
 	$(HANDOFF_GATHER) level --out $(HANDOFF) --name ssc_top --signoff $(HANDOFF_TOP_SIGNOFF) \
 	  --layout $(HANDOFF_TOP_LAYOUT).def --gds $(HANDOFF_TOP_LAYOUT).gds \
 	  --sdc func=constraints/ssc_top_func.sdc shift=constraints/ssc_top_shift.sdc --upf power/ssc_top.upf --bumps $(TOP_BUMPS)
@@ -89,11 +100,15 @@ handoff:
 	  TOP_VIEW_SPEF_TYPICAL=$(HANDOFF_TOP_SIGNOFF)/parasitics/TT.spef TOP_VIEW_SPEF_FAST=$(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef \
 	  TOP_BANK_LIB_SLOW=$(HANDOFF)/ssc_bank/ssc_bank_SS.lib TOP_BANK_LIB_TYPICAL=$(HANDOFF)/ssc_bank/ssc_bank_TT.lib \
 	  TOP_BANK_LIB_FAST=$(HANDOFF)/ssc_bank/ssc_bank_FF.lib TOP_VIEW_REFERENCE_SLOW=$(HANDOFF)/ssc_top/sdc/ssc_top_func_SS.sdc \
-	  TOP_VIEW_REFERENCE_TYPICAL=$(HANDOFF)/ssc_top/sdc/ssc_top_func_TT.sdc TOP_VIEW_REFERENCE_FAST=$(HANDOFF)/ssc_top/sdc/ssc_top_func_FF.sdc
+	  TOP_VIEW_REFERENCE_TYPICAL=$(HANDOFF)/ssc_top/sdc/ssc_top_func_TT.sdc TOP_VIEW_REFERENCE_FAST=$(HANDOFF)/ssc_top/sdc/ssc_top_func_FF.sdc \
+	  TOP_VIEW_SHIFT_SDC=$(HANDOFF)/ssc_top/ssc_top_shift.sdc TOP_VIEW_REFERENCE_SHIFT_SLOW=$(HANDOFF)/ssc_top/sdc/ssc_top_shift_SS.sdc \
+	  TOP_VIEW_REFERENCE_SHIFT_FAST=$(HANDOFF)/ssc_top/sdc/ssc_top_shift_FF.sdc
 	$(HANDOFF_GATHER) views --out $(HANDOFF) --name ssc_top --signoff $(HANDOFF_TOP_SIGNOFF) \
 	  --layout $(HANDOFF_TOP_LAYOUT).def --parasitics $(HANDOFF_TOP_SIGNOFF)/parasitics --lef $(HANDOFF_TOP_VIEWS)/ssc_top.lef \
 	  --liberty SS=$(HANDOFF_TOP_VIEWS)/ssc_top_slow.lib TT=$(HANDOFF_TOP_VIEWS)/ssc_top_typical.lib \
-	  FF=$(HANDOFF_TOP_VIEWS)/ssc_top_fast.lib --budgets SS=$(HANDOFF_TOP_VIEWS)/ssc_top_slow.budgets.tsv \
-	  TT=$(HANDOFF_TOP_VIEWS)/ssc_top_typical.budgets.tsv FF=$(HANDOFF_TOP_VIEWS)/ssc_top_fast.budgets.tsv
+	  FF=$(HANDOFF_TOP_VIEWS)/ssc_top_fast.lib shift_SS=$(HANDOFF_TOP_VIEWS)/ssc_top_shift_slow.lib \
+	  shift_FF=$(HANDOFF_TOP_VIEWS)/ssc_top_shift_fast.lib --budgets SS=$(HANDOFF_TOP_VIEWS)/ssc_top_slow.budgets.tsv \
+	  TT=$(HANDOFF_TOP_VIEWS)/ssc_top_typical.budgets.tsv FF=$(HANDOFF_TOP_VIEWS)/ssc_top_fast.budgets.tsv \
+	  shift_SS=$(HANDOFF_TOP_VIEWS)/ssc_top_shift_slow.budgets.tsv shift_FF=$(HANDOFF_TOP_VIEWS)/ssc_top_shift_fast.budgets.tsv
 	$(HANDOFF_GATHER) manifest --out $(HANDOFF) --signoff $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_BANK_SIGNOFF)
 	@sed -n '1,/^$$/p' $(HANDOFF)/MANIFEST

@@ -2,6 +2,11 @@
 # the fast view takes the slow clock-to-output and hides hold at the top.
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+}
+set name [expr {$mode eq "func" ? "ssc_bank_$corner" : "ssc_bank_${mode}_$corner"}]
 
 foreach liberty $::env(VIEW_LIBERTY) {
   read_liberty $liberty
@@ -19,10 +24,10 @@ read_spef $::env(VIEW_SPEF)
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ssc_bank_$corner $out/ssc_bank_$corner.lib
+write_timing_model -library_name $name $out/$name.lib
 
 # abstract and constraints, once
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/ssc_bank.lef
   write_sdc -no_timestamp $out/ssc_bank.sdc
 }
@@ -67,7 +72,7 @@ if {![llength $port_clock_pins]} {
 # so the banks were clocked that much early. The table is written again with
 # the mean of the early and late arrival at the port registers, at each input
 # slew of the table.
-set view $out/ssc_bank_$corner.lib
+set view $out/$name.lib
 set file [open $view]
 set text [read $file]
 close $file
@@ -101,3 +106,39 @@ foreach edge {fall rise} {
 set file [open $view w]
 puts -nonewline $file $text
 close $file
+
+# budget references
+# Given sign-off's constraints, the session is timed as sign-off times the
+# bank, with its driver on every input, and records the port paths and the
+# arrivals at the registers that sign-off took as the budgets' reference, so
+# that a read-back of the view can move the budgets to its own ports.
+if {[info exists ::env(VIEW_REFERENCE_SDC)] && $::env(VIEW_REFERENCE_SDC) ne ""} {
+  lassign [split $::env(VIEW_DRIVER) /] driver_cell driver_pin
+  set_driving_cell -lib_cell $driver_cell -pin $driver_pin [all_inputs]
+  set_cmd_units -time ps
+
+  set table [open $out/$name.budgets.tsv w]
+  foreach {check side} {setup max hold min} {
+    puts $table [join [list worst $check [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]] \t]
+    foreach {direction ports} [list input [list -from [all_inputs]] output [list -to [all_outputs]]] {
+      set path [lindex [find_timing_paths {*}$ports -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+      puts $table [join [list port $direction $check [format %.2f [get_property $path slack]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+    }
+  }
+  set constraints [open $::env(VIEW_REFERENCE_SDC)]
+  set seen {}
+  foreach line [split [read $constraints] \n] {
+    if {![regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} continue
+    if {[dict exists $seen $clock]} continue
+    dict set seen $clock $pin
+    set reference [get_pins $pin]
+    puts $table [join [list reference $clock $pin [format %.2f [get_property $reference arrival_min_rise]] \
+      [format %.2f [get_property $reference arrival_max_rise]]] \t]
+  }
+  close $constraints
+  close $table
+  if {![dict size $seen]} {
+    error "views: $::env(VIEW_REFERENCE_SDC) names no register that the port budgets count from"
+  }
+}

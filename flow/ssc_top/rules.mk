@@ -148,12 +148,16 @@ top-clean:
 
 # hand-off views of the routed top
 # Each timing view is written in a session of its own, with the banks' view of
-# the same corner. Sign-off's parasitics and the SDC that it read go in through
-# TOP_VIEW_SPEF_* and TOP_VIEW_SDC; the flow's own serve until sign-off has run.
+# the same corner. Sign-off's parasitics and the SDCs that it read go in through
+# TOP_VIEW_SPEF_*, TOP_VIEW_SDC and TOP_VIEW_SHIFT_SDC; the flow's own serve
+# until sign-off has run. The shift mode has views at SS and FF only, for
+# setup and hold at 100 MHz, and its banks are timed by their functional
+# views, as sign-off times them in both modes.
 TOP_VIEWS ?= $(TOP_WORK)/views
 TOP_BANK_LIB_TYPICAL ?= $(CURDIR)/build/ssc_bank/views/ssc_bank_typical.lib
 TOP_VIEW_DB ?= $(TOP_FINAL).odb
 TOP_VIEW_SDC ?= constraints/ssc_top_func.sdc
+TOP_VIEW_SHIFT_SDC ?= constraints/ssc_top_shift.sdc
 TOP_VIEW_SPEF_SLOW ?= $(TOP_FINAL).spef
 TOP_VIEW_SPEF_TYPICAL ?= $(TOP_FINAL).spef
 TOP_VIEW_SPEF_FAST ?= $(TOP_FINAL).spef
@@ -166,22 +170,38 @@ TOP_VIEW_DRIVER := $(shell sed -n 's/^driver = "\(.*\)"/\1/p' signoff/ssc_top.li
 TOP_VIEW_REFERENCE_SLOW ?=
 TOP_VIEW_REFERENCE_TYPICAL ?=
 TOP_VIEW_REFERENCE_FAST ?=
+TOP_VIEW_REFERENCE_SHIFT_SLOW ?=
+TOP_VIEW_REFERENCE_SHIFT_FAST ?=
 
-top_view = VIEW_CORNER=$(1) VIEW_LIBERTY='$(2) $(KIT_LIB)/fakeram_256x64.lib $(3)' VIEW_DB=$(TOP_VIEW_DB) \
-  VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SPEF=$(4) VIEW_DIR=$(TOP_VIEWS) VIEW_DRIVER=$(TOP_VIEW_DRIVER) VIEW_REFERENCE_SDC=$(5) \
-  $(PNR_EXE) -threads $(NUM_CORES) -exit flow/ssc_top/views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 \
-  || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
+# ports whose case analysis is lifted while the model is written (views.tcl)
+# The shift views keep scan_mode held at 1. Left free, it adds the clamp
+# enable's path from u_power.iso_n, which scan_mode blocks in shift, to the
+# arcs of the bank chains' scan_out pins: scan_out[3] then read setup 165 ps
+# and scan_out[10] hold 168 ps worse than sign-off at SS. Held, the chains'
+# port paths read back within 2 ps of sign-off.
+TOP_VIEW_FREE_FUNC := scan_mode
+TOP_VIEW_FREE_SHIFT :=
+
+# top_view MODE CORNER KIT_LIBERTY BANK_LIBERTY SPEF REFERENCE_SDC
+top_view = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBERTY='$(3) $(KIT_LIB)/fakeram_256x64.lib $(4)' VIEW_DB=$(TOP_VIEW_DB) \
+  VIEW_SDC=$(if $(filter shift,$(1)),$(TOP_VIEW_SHIFT_SDC),$(TOP_VIEW_SDC)) \
+  VIEW_FREE='$(if $(filter shift,$(1)),$(TOP_VIEW_FREE_SHIFT),$(TOP_VIEW_FREE_FUNC))' \
+  VIEW_SPEF=$(5) VIEW_DIR=$(TOP_VIEWS) VIEW_DRIVER=$(TOP_VIEW_DRIVER) VIEW_REFERENCE_SDC=$(6) \
+  $(PNR_EXE) -threads $(NUM_CORES) -exit flow/ssc_top/views.tcl > $(TOP_VIEWS)/$(1)_$(2).log 2>&1 \
+  || { tail -20 $(TOP_VIEWS)/$(1)_$(2).log; exit 1; }
 
 .PHONY: top-handoff
 top-handoff:
 	@test -f $(TOP_VIEW_DB) || { echo "top: no routed design $(TOP_VIEW_DB); run make top-frozen or top-route first"; exit 1; }
-	@for file in $(TOP_VIEW_SDC) $(TOP_VIEW_SPEF_SLOW) $(TOP_VIEW_SPEF_TYPICAL) $(TOP_VIEW_SPEF_FAST) \
+	@for file in $(TOP_VIEW_SDC) $(TOP_VIEW_SHIFT_SDC) $(TOP_VIEW_SPEF_SLOW) $(TOP_VIEW_SPEF_TYPICAL) $(TOP_VIEW_SPEF_FAST) \
 	  $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_TYPICAL) $(TOP_BANK_LIB_FAST); do \
 	  test -s $$file || { echo "top: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(TOP_VIEWS)
-	$(call top_view,slow,$(KIT_SS_LIBERTY),$(TOP_BANK_LIB_SLOW),$(TOP_VIEW_SPEF_SLOW),$(TOP_VIEW_REFERENCE_SLOW))
-	$(call top_view,fast,$(KIT_FF_LIBERTY),$(TOP_BANK_LIB_FAST),$(TOP_VIEW_SPEF_FAST),$(TOP_VIEW_REFERENCE_FAST))
-	$(call top_view,typical,$(KIT_TT_LIBERTY),$(TOP_BANK_LIB_TYPICAL),$(TOP_VIEW_SPEF_TYPICAL),$(TOP_VIEW_REFERENCE_TYPICAL))
+	$(call top_view,func,slow,$(KIT_SS_LIBERTY),$(TOP_BANK_LIB_SLOW),$(TOP_VIEW_SPEF_SLOW),$(TOP_VIEW_REFERENCE_SLOW))
+	$(call top_view,func,fast,$(KIT_FF_LIBERTY),$(TOP_BANK_LIB_FAST),$(TOP_VIEW_SPEF_FAST),$(TOP_VIEW_REFERENCE_FAST))
+	$(call top_view,func,typical,$(KIT_TT_LIBERTY),$(TOP_BANK_LIB_TYPICAL),$(TOP_VIEW_SPEF_TYPICAL),$(TOP_VIEW_REFERENCE_TYPICAL))
+	$(call top_view,shift,slow,$(KIT_SS_LIBERTY),$(TOP_BANK_LIB_SLOW),$(TOP_VIEW_SPEF_SLOW),$(TOP_VIEW_REFERENCE_SHIFT_SLOW))
+	$(call top_view,shift,fast,$(KIT_FF_LIBERTY),$(TOP_BANK_LIB_FAST),$(TOP_VIEW_SPEF_FAST),$(TOP_VIEW_REFERENCE_SHIFT_FAST))
 	@grep -H "^worst\|^port" $(TOP_VIEWS)/ssc_top_*.budgets.tsv
 	@ls $(TOP_VIEWS)/ssc_top.lef $(TOP_VIEWS)/ssc_top_*.lib

@@ -2,6 +2,11 @@
 # the fast view takes the slow clock-to-output and hides hold in the core.
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+}
+set name [expr {$mode eq "func" ? "ssc_top_$corner" : "ssc_top_${mode}_$corner"}]
 
 foreach liberty $::env(VIEW_LIBERTY) {
   read_liberty $liberty
@@ -17,27 +22,49 @@ read_spef $::env(VIEW_SPEF)
 # constraints without the port driver
 # The model is written before any driver is set, because the model writer can
 # count the clock port's driving cell into every arc, which the core then adds
-# again from its own clock tree.
+# again from its own clock tree. The shift SDC sets the driver without asking
+# for ::top_views, so the command is stood down while the SDC is read.
 set ::top_views 1
 set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # The SDC asked for clock arrivals before its loads were set, and the timer
 # keeps each net's reduced model from then on until the SPEF is read again.
 read_spef $::env(VIEW_SPEF)
 
-# scan_mode free while the model is written
+# ports free while the model is written (VIEW_FREE)
 # Sign-off's timer carries the slew of a net that case analysis holds constant
 # into the output slew of the gate that it enters; the layout tool's timer
 # does not. With scan_mode held at 0, a NAND2 on the ret_done path fed by a
 # net that scan_mode holds at 1 (252 ps of slew at SS) gave the view 8.4 ps
 # less delay than sign-off read. Left free, every arc takes the worst slew, so
 # the view is no faster than sign-off; arcs that only scan_mode opens are
-# static in operation, and the core holds scan_mode itself.
-unset_case_analysis [get_ports scan_mode]
-write_timing_model -library_name ssc_top_$corner $out/ssc_top_$corner.lib
-set_case_analysis 0 [get_ports scan_mode]
+# static in operation, and the core holds scan_mode itself. The shift views
+# keep it held, for the reason given beside TOP_VIEW_FREE_SHIFT. Each freed
+# port is held again afterwards at the value that the SDC gives it.
+set held {}
+set file [open $::env(VIEW_SDC)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_case_analysis (\S+) \[get_ports \{?([^\]\}]+)\}?\]} $line -> value port]} {
+    dict set held [string trim $port] $value
+  }
+}
+close $file
+foreach port $::env(VIEW_FREE) {
+  if {![dict exists $held $port]} {
+    error "views: $::env(VIEW_SDC) holds no case analysis on $port"
+  }
+  unset_case_analysis [get_ports $port]
+}
+write_timing_model -library_name $name $out/$name.lib
+foreach port $::env(VIEW_FREE) {
+  set_case_analysis [dict get $held $port] [get_ports $port]
+}
 
 # sign-off's driver on every input
 # Once the model is written, the session is timed as sign-off times the top,
@@ -50,7 +77,7 @@ set_cmd_units -time ps
 report_worst_slack -max
 report_worst_slack -min
 
-set table [open $out/ssc_top_$corner.budgets.tsv w]
+set table [open $out/$name.budgets.tsv w]
 foreach {check side} {setup max hold min} {
   puts $table [join [list worst $check [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]] \t]
   foreach {direction ports} [list input [list -from [all_inputs]] output [list -to [all_outputs]]] {
@@ -64,8 +91,8 @@ foreach {check side} {setup max hold min} {
 # Sign-off's constraints, where given, name the registers that it picked: the
 # pick goes by the mean of early and late arrival, and registers alike in that
 # differ by some picoseconds in their late arrival, which output setup reads.
-write_sdc -no_timestamp $out/ssc_top_$corner.session.sdc
-set references $out/ssc_top_$corner.session.sdc
+write_sdc -no_timestamp $out/$name.session.sdc
+set references $out/$name.session.sdc
 if {[info exists ::env(VIEW_REFERENCE_SDC)] && $::env(VIEW_REFERENCE_SDC) ne ""} {
   set references $::env(VIEW_REFERENCE_SDC)
 }
@@ -83,6 +110,6 @@ close $constraints
 close $table
 
 # abstract, once
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/ssc_top.lef
 }
