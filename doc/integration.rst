@@ -51,6 +51,11 @@ Each timing view of the top is written in a session of its own from sign-off's p
 
 ``make check-views`` reads the views back from the hand-off. It compares the ports, directions, layers and clock pins of each abstract and timing view with the routed layout. It times a core netlist that holds the top alone, through the top's abstract and views, and holds the worst setup and hold of the port paths at each corner within 8 ps of sign-off's. On the release builds (runs 13 and 14) it passes for both levels: the top's port paths read between 0.92 ps worse and 0.44 ps better through its views than in sign-off at every corner. It also times the top's netlist with the banks' abstract and views and holds the result against the flat timing of both netlists. ``make check-views-bad`` shows that the check fails on a view with a port missing and on swapped corners.
 
+Release 1.2 keeps release 1.1's layouts, netlists, pins, abstracts and functional views, and its final DEF and GDS of both levels carry release 1.1's digests (``make layouts-check``). For the integrator:
+
+* The hand-off adds timing views of the scan-shift mode at SS and FF for both levels, with their budgets, and ``make check-views`` reads them back against sign-off's shift figures (Known limits).
+* The interface specification now states the load return credit, nine loads a port, and the specification the exact number of edges that a saturated bank idles after an edge at which the top leaves it empty (Bank pipeline rules). Neither changes the behaviour at the pins.
+
 Release 1.1 changes the bank's input queue only (its ready rule, specification, Bank pipeline rules), as an ECO of release 1.0's layouts. For the integrator:
 
 * The top's pins, their shapes and order, its outline, abstract, netlist, placement, clock tree and wires are release 1.0's. The top's GDS differs only inside the four banks.
