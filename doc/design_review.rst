@@ -1,7 +1,7 @@
 Kirkenes-SSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M4. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). The change of the bank's ``req_ready`` rule for release 1.1 was reviewed by a reviewer who had no part in it, working a full input queue through stalls, misses, region commands, overflow, flush, reset and two saturated banks in the specification and the RTL (rows Q1 to Q11). Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M4. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). The change of the bank's ``req_ready`` rule for release 1.1 was reviewed by a reviewer who had no part in it, working a full input queue through stalls, misses, region commands, overflow, flush, reset and two saturated banks in the specification and the RTL (rows Q1 to Q11). For release 1.2 the pair model and the return-path run found three faults in the documents, not in the RTL (rows P1 to P3). Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,18 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The change alters the bank's RTL after release 1.0, but the specification's RTL freeze still names commit 753db27, the bank's register count is given as 3,580 where synthesis now gives 3,582 (the two history flops), and the integration notes give 1,790 flops for each bank chain.
      - The RTL freeze names the change with its reason (the release 1.0 open item on the two idle cycles, the requirements' throughput item and rows Q1 to Q11). The counts and chain lengths are taken from the next sign-off of the bank, which release 1.1 needs because the bank's netlist and its scan chains change.
      - ``make signoff`` of ``ssc_bank``, ``make check-scan``
+   * - P1
+     - medium
+     - With every port alternating between two banks, a bank takes nothing at an edge at which every request for it waits behind a head for the other bank. The saturation run's rate model took every request as reaching its bank at the third edge after acceptance, so it reported such an edge as a missed access (seed 1, bank 1, cycle 224; run record 15).
+     - No RTL change: the specification lists the edge among those at which the top sends a bank nothing. The run's rate model now steps the port queues, the crossbar's grant and the bank's ready loop edge by edge from the pins, and the phases with alternating ports (banks 0 and 1, 0 and 3, both pairs) stay in the run.
+     - ``+test=saturation``, ``make model`` (pair model)
+   * - P2
+     - low
+     - While a table command is carried out, the crossbar holds every store head, and through the age order also the younger loads for the same bank. The specification's list of edges at which the top sends a bank nothing left this out.
+     - The list in Bank pipeline rules names it. The pair model's free sends cover it.
+     - ``make model`` (pair model)
+   * - P3
+     - low
+     - The interface specification gave ``ldN_ready`` as high while the return queue can take one more load, without the number, so a load-store unit could not tell how many loads it may have outstanding with ``ldN_rready`` low. The specification also gave the idle edges after an edge that the top leaves empty only as a bound (up to four).
+     - The interface specification states nine loads a port (eight queue entries and the return register). Bank pipeline rules gives the exact idle edges that the pair model proves.
+     - ``+test=returns``, ``+test=saturation``, ``make model``
