@@ -640,7 +640,7 @@ The self-checking testbench drives ``ssc_top`` from the interface specification 
    * - ``+test=write_buffer`` (seed 22)
      - fixed forwarding and straight-write cases for every bank, way and copy; a stream into each bank whose every load return cycle is held to one access a cycle and the stalls that the interface names; all four ports on one bank at a time with short regions; dirty victims whose fill comes in the cycle after the request
    * - ``+test=saturation`` (with ``write_buffer`` in one run, ``+test=write_buffer,saturation``, seed 22)
-     - one bank, then two, saturated from every port: each accepted request through the rate model, and every edge held to one access but the stalls listed under Bank pipeline rules; 13 requests accepted behind a held miss; a commit and a rollback 0 to 15 cycles after a held miss; an overflow, the sleep flush and ``rst_n`` with the queue full
+     - one bank, then two, saturated from every port, and every port alternating between two banks (banks 0 and 1, 0 and 3, and both pairs at once): a cycle model of the port queues, the crossbar's grant, the bank's ready loop and its takes, fed from the pins, gives every load's take edge and return cycle exactly, and every edge without an access is counted against one of the causes listed under Bank pipeline rules, an unlisted one failing the run; 13 requests accepted behind a held miss; a commit and a rollback 0 to 15 cycles after a held miss; an overflow, the sleep flush and ``rst_n`` with the queue full
    * - ``+test=clamps`` (four-state runs only)
      - every bank output forced unknown, or to ones in a two-state simulator, while ``VDD_SC`` is off, with the top's outputs held to their clamped values; it needs a harness around the bench, so it runs in ``make bench-four-state`` and not in sign-off
 
