@@ -7,7 +7,19 @@ ssc_bank,bench_peak_start_ns,1606.25
 ssc_bank,bench_region_max_cycles,4
 ssc_bank,bench_saturation_event_backlog_min,7
 ssc_bank,bench_saturation_holes,0
+ssc_bank,bench_saturation_idle_faulting_store,0
+ssc_bank,bench_saturation_idle_flush_reset,202
+ssc_bank,bench_saturation_idle_head_other_bank,163
+ssc_bank,bench_saturation_idle_miss,1271
+ssc_bank,bench_saturation_idle_no_request,212
+ssc_bank,bench_saturation_idle_overflow,6
+ssc_bank,bench_saturation_idle_ready_loop,1
+ssc_bank,bench_saturation_idle_region_end,0
+ssc_bank,bench_saturation_idle_unlisted,0
+ssc_bank,bench_saturation_idle_write_buffer,1126
 ssc_bank,bench_saturation_loads_followed_after_an_error,0
+ssc_bank,bench_saturation_model_branches_max,16
+ssc_bank,bench_saturation_model_forks,15
 ssc_bank,bench_second_misses,57
 ssc_bank,cell_area_um2,2789.71
 ssc_bank,core_area_um2,10429.1
@@ -29,7 +41,19 @@ ssc_top,bench_peak_start_ns,1606.25
 ssc_top,bench_region_max_cycles,4
 ssc_top,bench_saturation_event_backlog_min,7
 ssc_top,bench_saturation_holes,0
+ssc_top,bench_saturation_idle_faulting_store,0
+ssc_top,bench_saturation_idle_flush_reset,202
+ssc_top,bench_saturation_idle_head_other_bank,163
+ssc_top,bench_saturation_idle_miss,1271
+ssc_top,bench_saturation_idle_no_request,212
+ssc_top,bench_saturation_idle_overflow,6
+ssc_top,bench_saturation_idle_ready_loop,1
+ssc_top,bench_saturation_idle_region_end,0
+ssc_top,bench_saturation_idle_unlisted,0
+ssc_top,bench_saturation_idle_write_buffer,1126
 ssc_top,bench_saturation_loads_followed_after_an_error,0
+ssc_top,bench_saturation_model_branches_max,16
+ssc_top,bench_saturation_model_forks,15
 ssc_top,bench_second_misses,57
 ssc_top,cell_area_um2,4425.9
 ssc_top,core_area_um2,75483.8
