@@ -45,7 +45,121 @@ third edge after acceptance and knew nothing of the port queues.
 The rate model is mended
 ------------------------
 
-RATE_MODEL_TEXT
+The saturation check now steps a cycle model of the request path, fed only
+from the pins, three cycles behind them, so that when it steps an edge it
+already knows from the anchor load's return whether an unknown-length stall
+(a miss, a commit or rollback, an overflow) has ended. The model holds the
+four two-entry port queues in acceptance order, the crossbar's grant (a head
+is granted its bank only when no older request for that bank waits and the
+top's registered ``req_ready`` is high, not while the commit barrier holds
+it, and a faulting store uses its grant but is not sent), stage 2, the
+bank's boundary register and four-entry queue with the ready rule, its two
+history flops and take term, the bank's take at each edge with the
+write-buffer stalls of the bench's bank timing model, and each load port's
+return queue. Every load must return at the cycle that the model gives, a
+port's ready must agree with the model's queue, and every edge at which a
+watched bank takes nothing is counted against one cause of the
+specification's list (Bank pipeline rules); an unlisted one fails the run.
+Where a return may have queued behind another, the model keeps both choices
+until a later return refutes one (at most 16 open at once).
+
+The phases with alternating ports are in ``+test=saturation`` from now on:
+``near_pair`` (banks 0 and 1), ``far_pair`` (0 and 3) and ``both_pairs`` (0
+and 1 on ``st0`` and ``ld1``, 2 and 3 on ``st1`` and ``ld0``). On the
+release RTL the run passes on seeds 1 to 20 and 22, every load at its
+predicted cycle and no unlisted edge. Seed 1 (edges without an access, by
+cause):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bank
+     - accesses
+     - write buffer
+     - miss
+     - other causes
+   * - ``four_ports_stalls``
+     - 0
+     - 722
+     - 97
+     - 0
+     - no request 3
+   * - ``back_to_back_stalls``
+     - 0
+     - 344
+     - 108
+     - 0
+     -
+   * - ``miss_while_full``
+     - 0
+     - 357
+     - 53
+     - 116
+     -
+   * - ``overflow_while_full``
+     - 0
+     - 490
+     - 52
+     - 0
+     - overflow 6
+   * - ``near_pair``
+     - 0, 1
+     - 427, 426
+     - 48, 57
+     - 0
+     - no request 15, 15; head for the other bank 43, 35
+   * - ``far_pair``
+     - 0, 3
+     - 440, 437
+     - 61, 63
+     - 0
+     - no request 15, 15; head for the other bank 13, 14
+   * - ``both_pairs``
+     - 0 to 3
+     - about 430 each
+     - 67, 64, 51, 83
+     - 0
+     - no request 22, 20, 24, 21; head for the other bank 10, 17, 32, 5
+   * - ``flush_while_full``
+     - 0
+     - 349
+     - 48
+     - 108
+     - flush and reset 184, no request 6
+
+The check was seen to fail on bad models (``+sat_model_fault``): with the old
+accepted-plus-three rule it passes every single-bank case and fails at the
+first pair phase ("case near_pair: bank 1 took no access at the edge of cycle
+6570, where the cycle model takes the load of 00026ae5b0 ... which showed no
+return"), and with four places in place of five, or without the take term,
+it fails in the first case ("ld0_ready is high after the edge of cycle 251,
+where the cycle model holds its queue full").
+
+An edge-by-edge excerpt of ``near_pair`` (seed 1) at the first edge that the
+old check flagged and that is a real empty edge (H: queue head and its bank,
+``>`` granted, ``~`` held by an older request for its bank, ``.`` the top's
+registered ready low; ``seen``: that ready; ``sent``: ``req_valid``):
+
+.. code-block:: text
+
+   edge  st0    st1    ld0    ld1    seen b0 b1  sent b0 b1  take b0 b1  model b0
+   307   H1~    H0~    H1~ 0  H1. 0        1  0        1  1        1  0  take
+   308   H1~ 0  H0~ 1  H1~ 0  H1> 0        1  1        0  0        0  1  write_buffer
+   309   H1~ 0  H0~ 1  H1. 0  H0>          1  0        0  1        1  1  take
+   310   H1~ 0  H0. 1  H1> 0  H1~          0  1        1  0        1  1  take
+   311   H1> 0  H0> 1  H0~    H1~ 0        1  1        0  1        1  1  take
+   312   H0~    H1>    H0> 1  H1~ 0        1  1        1  1        0  1  ready_loop
+
+At edges 307 and 308 bank 0's registered ready was high, but every request
+for bank 0 waited behind a head for bank 1, so none was sent. The bank
+counted the requests let in as on their way and lowered ``req_ready`` (seen
+low at 310), nothing was granted at 310, and the bank found its queue empty
+at 312, four edges after 308, as the specification's count of owed edges
+gives. The old check's first message in this phase, for bank 1 at cycle 253,
+was no empty edge: that load was taken at its edge and returned a cycle late
+behind a load of bank 0 in the return queue of ``ld0``, which the old check
+did not model.
 
 The pair model
 --------------
@@ -73,10 +187,35 @@ age order the younger loads for the same bank. The list now names it.
    bank_queue: 298 states, 1161 rules fired in 0s.
    bank_pair: 254157 states, 2707686 rules fired in 59s.
 
+``make model-faults`` passed: each of the 31 rules of the four models,
+switched off, fails its model, the pair model's as its rules table gives
+("bank_pair READY_TAKE_TERM off: ... req_ready low after an edge without a
+stall").
+
 Bank mutant 105
 ---------------
 
-MUTANT_TEXT
+Mutant 105 (the ready rule's take term stuck at 0) differs from the design
+at the pins only after an edge at which the top leaves the bank empty; the
+pair model gives a ten-edge case. The alternating phases make such edges,
+and the cycle model holds every port's ready to its queue. With the mutant in
+a scratch copy of the bank, ``+test=saturation`` failed on seeds 1 to 5 and
+22, each time in ``two_banks``: "case two_banks: ld1_ready is high after the
+edge of cycle 6165, where the cycle model holds its queue full".
+Sign-off's mutants check, in the function runs that renewed the record
+(on commit 467b0fd, whose bench is the release's), caught it too::
+
+    105,control,caught,"test=write_buffer,saturation,seed=22","rtl/ssc_bank_queue.sv:180:
+      'take && (expected == 4'd5)' stuck at 0, in the logic of u_queue.req_ready"
+
+The bank caught 30 of 30 mutants and 17 of 20 control mutants, and the top
+26 of 30 and 20 of 20. The survivors are release 1.0's, traced in run record
+12: bank 92 (the reset value of the queue's low-cycle count), 95
+(``rsp_data`` loaded every cycle) and 109 (B2's line-valid bits loaded every
+cycle); top 3 (a queue hold term), 4 (one open clamp bit), 7 (the L2
+arbiter's per-id count) and 13 (bank 2's clamp enable, which the project's
+four-state clamps run kills). The RTL did not change, so the mutants were
+not drawn again beyond sign-off's own draw.
 
 The return path
 ---------------
@@ -105,7 +244,52 @@ with 8 loads of the port holding a credit, the credit rule gives 0").
 Shift-mode views
 ----------------
 
-SHIFT_TEXT
+``make handoff`` now writes timing views of the shift mode (``scan_en`` and
+``scan_mode`` held at 1, the 100 MHz shift clocks) at SS and FF for both
+levels, each corner in a session of its own, from sign-off's parasitics and
+the shift SDC that it read, with budgets counted from sign-off's reference
+registers. ``make check-views`` wraps each level alone in a core and holds
+the worst setup and hold of its port paths, and of its chain ports alone,
+against sign-off's shift-mode figures, within each level's functional
+tolerance (8 ps for the top; 5 ps better to 15 ps worse for the bank). On the
+run 15 build (ps, read back against sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - input setup
+     - output setup
+     - input hold
+     - output hold
+   * - top, SS
+     - 7995.32 / 7995.55
+     - 8448.87 / 8449.32
+     - 43.61 / 43.89
+     - 127.58 / 127.58
+   * - top, FF
+     - 8341.41 / 8341.56
+     - 8572.41 / 8572.53
+     - 13.97 / 13.98
+     - 57.19 / 56.84
+   * - bank, SS
+     - 8844.91 / 8844.83
+     - 9215.67 / 9216.26
+     - 31.84 / 30.32
+     - 122.42 / 122.18
+   * - bank, FF
+     - 9011.93 / 9011.74
+     - 9382.53 / 9383.11
+     - 13.70 / 13.98
+     - 51.30 / 51.07
+
+``make check-views-bad`` shows the shift check failing with the top's SS and
+FF shift views swapped (20 faults, among them chain output setup 517 ps
+over) and with the bank's SS shift view missing ``scan_out[1]``. The top's
+shift views keep ``scan_mode`` held: written with it free, as the functional
+views are, they gained the clamp enable's path into every bank chain's
+``scan_out`` and read ``scan_out[3]`` setup 165 ps and ``scan_out[10]`` hold
+168 ps worse than sign-off at SS (integration notes, Known limits).
 
 Layouts and sign-off
 --------------------
@@ -115,4 +299,32 @@ SIGNOFF_TEXT
 Not checked, and weaknesses
 ---------------------------
 
-WEAK_TEXT
+* The saturation run's cycle model covers neither second misses, nor AHB
+  table commands, nor ``ldN_rready`` low; it fails the run if it meets them,
+  and no case makes them. No case makes a faulting store or the commit
+  barrier leave a bank empty (both counts are 0 on every seed), and every
+  commit or rollback wait resolved at once, so a longer wait would pass,
+  since the specification gives it no length. The event backlog figure is
+  counted three cycles late.
+* The phase with both pairs does not saturate four banks: with one store
+  and one load port a pair, 56 to 87% of the accesses waited on the one
+  before, and its bar is 50% (90% elsewhere); at 60% it failed on seeds 10,
+  12, 16 and 19.
+* The return-path run has no case with three banks answering one port in one
+  cycle (that needs a two-cycle stall), and its check that a load returns on
+  its own port was not seen to fail, since that needs a change of the RTL.
+  Answers that reach a return queue in different cycles are taken to leave
+  in arrival order, which the interface specification does not state.
+* The pair model is checked in two halves joined at ``req_ready`` and
+  ``req_valid``; the whole loop in one state space had not finished after 15
+  minutes. The ten-edge case for the take term came from a search outside
+  the model, which is not kept.
+* The shift views are compared with sign-off on the worst path of each kind
+  and on the chain ports; single functional inputs read hold up to 7.1 ps
+  (top) and 6.6 ps (bank) better than sign-off's table of endpoints, which
+  covers input ports only in part. The figures for the top's shift views
+  written with ``scan_mode`` free came from scratch sessions, not from a
+  make target. ``bank-shift-views`` is not part of ``bank-handoff``; the
+  hand-off writes the bank's shift views from sign-off's parasitics.
+* From earlier releases: fill install order model-only, the first AHB
+  transfer at the third ``hclk`` edge, SRAM views typical only.
