@@ -17,7 +17,6 @@ ssc_bank,bench_saturation_idle_ready_loop,1
 ssc_bank,bench_saturation_idle_region_end,0
 ssc_bank,bench_saturation_idle_unlisted,0
 ssc_bank,bench_saturation_idle_write_buffer,1126
-ssc_bank,bench_saturation_loads_followed_after_an_error,0
 ssc_bank,bench_saturation_model_branches_max,16
 ssc_bank,bench_saturation_model_forks,15
 ssc_bank,bench_second_misses,57
@@ -51,7 +50,6 @@ ssc_top,bench_saturation_idle_ready_loop,1
 ssc_top,bench_saturation_idle_region_end,0
 ssc_top,bench_saturation_idle_unlisted,0
 ssc_top,bench_saturation_idle_write_buffer,1126
-ssc_top,bench_saturation_loads_followed_after_an_error,0
 ssc_top,bench_saturation_model_branches_max,16
 ssc_top,bench_saturation_model_forks,15
 ssc_top,bench_second_misses,57
