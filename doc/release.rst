@@ -1,6 +1,107 @@
 Kirkenes-SSC releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit fd49040 of this repository, tagged ``v1.2``. It changes
+no RTL and no layout: it adds to the saturation run the phases with every
+port alternating between two banks and holds every edge of a saturated bank
+exactly, proves the idle edges of two banks behind the crossbar in a fourth
+protocol model, holds the return path to exact cycles, and adds timing views
+of the scan-shift mode to the hand-off (run 15, ``runs/15_release_1_2.rst``).
+``make signoff`` ran from a clean clone of the release commit, with an empty
+build folder, and then the hand-off, its read-back, the exit criteria and
+sign-off's release bars ran on the same build.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL and layouts: none. ``make signoff`` builds release 1.1's layouts (release
+  1.0 from tag ``v1.0``, the bank's ECO, the frozen top) and ``make
+  layouts-check`` then requires the final DEF and GDS of both levels to carry
+  release 1.1's digests (``flow/eco/release_1_1.sha256``, the table under
+  Release 1.1 below); it fails, as it must, on a changed digest and on a
+  changed DEF (``make layouts-check-bad``).
+* Testbench: the saturation run's rate model became a cycle model of the port
+  queues, the crossbar's grant, the bank's ready loop and the return queues,
+  fed from the pins, with phases of every port alternating between banks 0
+  and 1, 0 and 3, and both pairs at once; the new run ``+test=returns``
+  holds the return path to exact cycles. Each test starts from an initial
+  block of its own, which cut the compiled bench's build from over 20
+  minutes to about 3.
+* Models: the pair model, ``model/bank_pair.m``, with eight rules.
+* Hand-off: Liberty of the shift mode at SS and FF for both levels, with
+  budgets, read back by ``make check-views``.
+* Documents: the specification gives the exact idle edges owed to an edge
+  that the top leaves empty and names the table command's hold among those
+  edges; the interface specification gives the load return credit of nine
+  loads a port; design review rows P1 to P3.
+
+Results
+~~~~~~~
+
+All figures are those of the release build (run 15). The layouts are
+release 1.1's, so the physical figures equal release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``ssc_bank``
+     - ``ssc_top``
+   * - whole sign-off run
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 30 checks passed
+   * - release bars (``--release``)
+     - SIGNOFF PASS, 30 checks passed, nothing open
+     - SIGNOFF PASS, 30 checks passed, nothing open
+   * - setup and hold slack, worst of every mode and corner
+     - +94.8 ps, +13.3 ps
+     - +58.4 ps, +13.8 ps
+   * - power at the workload peak
+     - 26.96 mW
+     - 127.4 mW with four banks
+   * - static IR drop, sign-off's own
+     - 0.53%
+     - 1.51%
+   * - mutants caught, all and control
+     - 30 of 30, 17 of 20
+     - 26 of 30, 20 of 20
+
+The project's checks on the final layouts pass, with release 1.1's
+figures: clamps (1,620 of 1,620 bits), the four-state power cycle, reset
+from unknown, SLVT share (0.6% and 6.5%), scan chains (18,462 flops on 11
+chains), flat timing across the levels (setup +56.7 ps, hold +13.3 ps),
+clock skew across the levels (23.4 ps at SS), supply LVS and channels. The
+exit criteria pass: static IR drop at 1.25 times the peak at most 2.56% on a
+rail (``VSS``), against 3%. The hand-off of 82 files reads back,
+the shift views within 1.6 ps of sign-off's shift figures. ``make model``
+passes all four models and ``make model-faults`` all 31 rules.
+``+test=saturation`` passes on seeds 1 to 20 and 22 and ``+test=returns`` on
+seeds 1 to 12.
+
+Open items
+~~~~~~~~~~
+
+* Mutants that sign-off lists as survivors: in the bank three of release
+  1.0, at the top four of release 1.0 (run records 12 and 15).
+* The saturation run's cycle model covers neither second misses, nor AHB
+  table commands, nor ``ldN_rready`` low, and no case makes a faulting store
+  or the commit barrier leave a bank empty; the phase with both pairs keeps
+  only 56 to 87% of the accesses waiting.
+* The return-path run has no case with three banks answering one port at
+  once.
+* The order in which two waiting fills are installed is reachable only in
+  the pipeline model, not from the top's pins.
+* The first AHB transfer may start only at the third rising edge of
+  ``hclk`` after ``hrst_n`` rises.
+* The SRAMs' views are typical only, so slack next to them, power and IR
+  drop are estimates.
+* The top's functional views are written with ``scan_mode`` free, its
+  shift views with it held; single input ports read hold up to 7.1 ps better
+  through the views than in sign-off (integration notes, Known limits).
+
 Release 1.1
 -----------
 

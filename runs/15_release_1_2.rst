@@ -294,7 +294,63 @@ views are, they gained the clamp enable's path into every bank chain's
 Layouts and sign-off
 --------------------
 
-SIGNOFF_TEXT
+The RTL did not change, so no layout was redone. ``make signoff`` builds
+release 1.1's layouts as before (release 1.0 from tag ``v1.0``, the bank's
+ECO, the frozen top) and then runs ``make layouts-check``, which holds the
+final DEF and GDS of both levels to release 1.1's digests
+(``flow/eco/release_1_1.sha256``). In the release build all four matched::
+
+    eco: ssc_bank/results/asap7/ssc_bank/eco/6_final.def matches v1.1
+    eco: ssc_bank/results/asap7/ssc_bank/eco/6_final.gds matches v1.1
+    eco: ssc_top/results/asap7/ssc_top/frozen/6_final.def matches v1.1
+    eco: ssc_top/results/asap7/ssc_top/frozen/6_final.gds matches v1.1
+
+``make layouts-check-bad`` shows it failing on a changed digest and on a
+bank DEF with its design name changed. The top's picture, drawn again from
+a build of the same layouts, is byte-identical to ``flow/ssc_top/routed.png``
+(run 13); the patched bank is drawn in run 14. Neither is committed again.
+
+.. image:: ../flow/ssc_top/routed.png
+   :width: 600
+
+The bench figures of both levels were renewed with ``--record`` in function
+runs after the last bench change (commit 7ae7b15). The first release
+candidate, a clean clone of that commit, failed the record check at the bank
+("1 recorded figures were not measured:
+bench_saturation_loads_followed_after_an_error"): a run with ``--only``
+renews the figures that it measures and keeps the others, and the cycle
+model no longer follows loads after an error, so the saturation run no
+longer gives that figure. Its two rows were taken out of
+``runs/signoff.csv`` by hand (commit fd49040); every other row is as
+``--record`` wrote it, and the whole runs of the release build held them
+within 2%.
+
+``make signoff`` then ran from a clean clone of fd49040 with an empty build
+folder (18:02 to 19:17 UTC):
+
+.. code-block:: text
+
+   ssc_bank: SIGNOFF PASS ssc_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ssc_top: SIGNOFF PASS ssc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       35 of 35 items passed, 0 s
+   check-clamps: PASS, 0 faults, 1620 bank output bits in 4 banks, 1620 clamp gates
+   check-scan: PASS, ssc_top 11 chains, 18462 flops, 0 faults, every chain shifts
+   check-flat-timing: PASS, worst setup 0.0567 ns (func SS), worst hold 0.0133 ns (func FF) over 4 flat sessions
+   check-clock-levels: PASS, 10 skews judged, worst top registers, bank port registers at SS: 23.4 ps against 30 ps
+   check-channels: PASS, channels 9.98, 9.98, 10.03 um, bank utilization 55.83%
+   signoff: 2 passed, 0 failed
+
+The figures equal release 1.1's: bank setup +94.8 ps, hold +13.3 ps, 26.96
+mW, IR drop 0.53%; top +58.4 ps, +13.8 ps, 127.4 mW, 1.51%; ``die_area``
+goals met at both levels (bank 10,655 um2 within 10,654 to 10,656). On the
+same build ``make handoff`` gathered 82 files (the manifest names fd49040,
+tree clean), ``make check-views`` and ``make check-views-bad`` passed (the
+shift figures above are this build's), ``make eco-start-check-bad`` and
+``make layouts-check-bad`` passed, ``make exit`` passed 4 of 4 criteria
+(worst rail ``VSS`` 2.556% at 1.25 times the peak), ``make
+bench-four-state`` passed 15 runs, and ``make model`` passed all four
+models. ``signoff run --release`` then gave SIGNOFF PASS at both levels (30 checks each, nothing open, record within 2%). CI passed in a clean clone of fd49040 with an empty
+``HOME`` (5 passed, 0 failed), and before that of 7ae7b15.
 
 Not checked, and weaknesses
 ---------------------------

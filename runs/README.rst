@@ -205,10 +205,31 @@ the router's markers, and the deck's result follows in brackets.
      - 0
      - 0 (deck passed)
      - 48,534 (64.3%)
+   * - `15 <15_release_1_2.rst>`_
+     - ssc_bank, release 1.2: run 14's layout kept, digest checked, release build from a clean checkout
+     - whole sign-off run and release bars, PASS
+     - 0 (+94.8 worst slack)
+     - 0
+     - +13.3
+     - 0
+     - 0 (deck passed)
+     - 5,822 (55.8%)
+   * - `15 <15_release_1_2.rst>`_
+     - ssc_top, release 1.2: run 14's layout kept, digest checked
+     - whole sign-off run and release bars, PASS
+     - 0 (+58.4 worst slack)
+     - 0
+     - +13.8
+     - 0
+     - 0 (deck passed)
+     - 48,534 (64.3%)
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option,
-last from the whole runs of release 1.1's layouts before its release build
-(record 14, commit ccd3d9c), and later whole runs are held to it within 2%.
-The release runs of records 13 and 14 matched the file of their commit.
+last for the bench figures of both levels in function runs after release
+1.2's last bench change (commit 7ae7b15), with two rows of a figure that the
+bench no longer gives taken out by hand (commit fd49040, record 15); the
+other rows are those of release 1.1's whole runs (commit ccd3d9c), whose
+layouts release 1.2 keeps. Later whole runs are held to it within 2%. The
+release runs of records 13, 14 and 15 matched the file of their commit.
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
