@@ -9,17 +9,17 @@ SIM_EXE := poppy
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* SDF* ICG*
 
 # synthesis
-build/synth/ssc_bank/ssc_bank.v: $(BANK_RTL) constraints/ssc_bank_func.sdc tools/synth.tcl tools/tools.mk
+build/synth/ssc_bank/ssc_bank.v: $(BANK_RTL) constraints/ssc_bank_func.sdc tools/synth.tcl tools/tools.mk $(LAYOUT_PERIOD_STAMP)
 	@mkdir -p $(@D)
-	SYNTH_TOP=ssc_bank SYNTH_OUT=$(@D) SYNTH_THREADS=$(NUM_CORES) \
+	CLK_PERIOD=$(LAYOUT_CLK_PERIOD) SYNTH_TOP=ssc_bank SYNTH_OUT=$(@D) SYNTH_THREADS=$(NUM_CORES) \
 	SYNTH_LIBERTY='$(KIT_SS_LIBERTY) $(BANK_MACRO_LIBERTY)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_RESETS=rst_n SYNTH_BLACKBOXES= SYNTH_SOURCES='$(BANK_RTL)' SYNTH_SDC=constraints/ssc_bank_func.sdc \
 	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
 
-build/synth/ssc_top/ssc_top.v: $(TOP_RTL) constraints/ssc_top_func.sdc tools/synth.tcl tools/tools.mk
+build/synth/ssc_top/ssc_top.v: $(TOP_RTL) constraints/ssc_top_func.sdc tools/synth.tcl tools/tools.mk $(LAYOUT_PERIOD_STAMP)
 	@mkdir -p $(@D)
-	SYNTH_TOP=ssc_top SYNTH_OUT=$(@D) SYNTH_THREADS=$(NUM_CORES) \
+	CLK_PERIOD=$(LAYOUT_CLK_PERIOD) SYNTH_TOP=ssc_top SYNTH_OUT=$(@D) SYNTH_THREADS=$(NUM_CORES) \
 	SYNTH_LIBERTY='$(KIT_SS_LIBERTY) $(TOP_MACRO_LIBERTY)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_RESETS= SYNTH_BLACKBOXES=ssc_bank SYNTH_SOURCES='$(TOP_RTL)' SYNTH_SDC=constraints/ssc_top_func.sdc \
 	$(SYNTH_EXE) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
