@@ -24,12 +24,24 @@ BANK_WORK := $(CURDIR)/build/ssc_bank
 BANK_RESULTS := $(BANK_WORK)/results/asap7/ssc_bank/base
 BANK_NETLIST := build/synth/ssc_bank/ssc_bank.v
 
-# Release 1.1's layouts: the bank's ECO of release 1.0 and the top of release 1.0,
-# frozen (mk/eco.mk). A new implementation of either level takes its flow's own
-# result instead, as BANK_FINAL=$(BANK_RESULTS)/6_final or TOP_FINAL=....
-BANK_FINAL ?= $(BANK_WORK)/results/asap7/ssc_bank/eco/6_final
-TOP_FINAL ?= $(CURDIR)/build/ssc_top/results/asap7/ssc_top/frozen/6_final
+# final layouts of both levels, from their own flows
+BANK_FINAL ?= $(BANK_RESULTS)/6_final
+TOP_FINAL ?= $(CURDIR)/build/ssc_top/results/asap7/ssc_top/base/6_final
 TOP_NETLIST := build/synth/ssc_top/ssc_top.v
+
+# Both levels are synthesized and laid out at the 900 MHz grade's period, so
+# that one layout closes both grades. The functional SDCs take it as CLK_PERIOD,
+# set only in the commands of synthesis and the flows: sign-off's func mode
+# reads them without it, at 1250 ps. The stamp follows the value, so that a
+# new period redoes synthesis and both layouts.
+LAYOUT_CLK_PERIOD := 1111
+LAYOUT_PERIOD_STAMP := build/layout_clk_period
+
+$(LAYOUT_PERIOD_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(LAYOUT_CLK_PERIOD) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
 
 .PHONY: all synth bank-place bank-equivalence bank-views bank-handoff bank-shift-views ci ci-function ci-bank-place ci-equivalence ci-early ci-floorplan bank-picture clean-bank
 all: bank-place
@@ -65,15 +77,16 @@ BANK_STAGE_SCRIPTS := 1_synth:flow/ssc_bank/config.mk 2_1_floorplan:flow/common/
 BANK_STAGES := $(sort $(foreach pair,$(BANK_STAGE_SCRIPTS),$(firstword $(subst :, ,$(pair)))))
 BANK_HOOKS := $(sort $(foreach pair,$(BANK_STAGE_SCRIPTS),$(CURDIR)/$(lastword $(subst :, ,$(pair)))))
 
-BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+BANK_FLOW = CLK_PERIOD=$(LAYOUT_CLK_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ssc_bank/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BANK_WORK) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(BANK_NETLIST) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(BANK_CTS_ARGS)' -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc \
   $(addprefix -o ,$(BANK_HOOKS))
 
 .PHONY: bank-inputs bank-cts bank-grt bank-route bank-final
-bank-inputs: $(BANK_NETLIST) constraints/ssc_bank_func.sdc
+bank-inputs: $(BANK_NETLIST) constraints/ssc_bank_func.sdc $(LAYOUT_PERIOD_STAMP)
 	@mkdir -p $(BANK_RESULTS)
+	@cmp -s $(LAYOUT_PERIOD_STAMP) $(BANK_RESULTS)/clk_period || { cp $(LAYOUT_PERIOD_STAMP) $(BANK_RESULTS)/clk_period; rm -f $(BANK_RESULTS)/1_synth.odb; }
 	@cmp -s $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v || { cp $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v; rm -f $(BANK_RESULTS)/1_synth.odb; }
 	@cmp -s constraints/ssc_bank_func.sdc $(BANK_RESULTS)/1_2_yosys.sdc || { cp constraints/ssc_bank_func.sdc $(BANK_RESULTS)/1_2_yosys.sdc; rm -f $(BANK_RESULTS)/1_synth.odb; }
 	@for stage in $(BANK_STAGES); do \
@@ -194,7 +207,7 @@ bank_shift_view = VIEW_CORNER=$(1) VIEW_MODE=shift VIEW_LIBERTY='$(2) $(BANK_MAC
   VIEW_REFERENCE_SDC=$(4) $(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_SHIFT_VIEWS)/shift_$(1).log 2>&1 \
   || { tail -20 $(BANK_SHIFT_VIEWS)/shift_$(1).log; exit 1; }
 
-bank-handoff: bank-eco
+bank-handoff: bank-final
 	@mkdir -p $(BANK_VIEWS)
 	klayout -zz -rd source=$(BANK_FINAL).gds -rd target=$(BANK_VIEWS)/ssc_bank.gds \
 	  -r flow/common/pin_metal.py > $(BANK_VIEWS)/gds.log 2>&1 || { tail -20 $(BANK_VIEWS)/gds.log; exit 1; }

@@ -147,3 +147,59 @@ layouts-check-bad:
 	$(MAKE) --no-print-directory layouts-check KEPT_DIGESTS=build/layouts_bad/bank_def.sha256 \
 	  LAYOUTS_BUILD=build/layouts_bad/tree > build/layouts_bad/layout.log 2>&1; \
 	  test $$? -ne 0 && grep -q "differs from" build/layouts_bad/layout.log && echo "layouts-check: fails on a changed bank DEF, as it must"
+
+# release 2.0: new layouts inside release 1.2's outline and pins
+# The start of each level's [frozen] section is an extract of release 1.2's
+# final DEF: die, rows, macros and pins. make frozen-extract rebuilds release
+# 1.2 from its tag in a folder of its own, holds its layouts to the digests
+# that it kept (release 1.1's), and writes the extracts again; make
+# frozen-extract-check compares them with the committed ones.
+FROZEN_TAG := v1.2
+FROZEN_RELEASE := 1.2
+FROZEN_START := build/release_1_2
+FROZEN_BUILD := $(FROZEN_START)/src/build
+FROZEN_OUT ?= flow/frozen
+FROZEN_BANK_DEF := $(FROZEN_BUILD)/ssc_bank/results/asap7/ssc_bank/eco/6_final.def
+FROZEN_TOP_DEF := $(FROZEN_BUILD)/ssc_top/results/asap7/ssc_top/frozen/6_final.def
+
+.PHONY: frozen-start frozen-extract frozen-extract-check frozen-extract-bad
+frozen-start:
+	@git rev-parse -q --verify refs/tags/$(FROZEN_TAG) > /dev/null || { echo "frozen: tag $(FROZEN_TAG) is missing; the start cannot be rebuilt"; exit 1; }
+	@if [ -f $(FROZEN_START)/commit ] && [ "$$(cat $(FROZEN_START)/commit)" = "$$(git rev-parse $(FROZEN_TAG)^{commit})" ] \
+	  && $(MAKE) --no-print-directory -s layouts-check LAYOUTS_BUILD=$(FROZEN_BUILD) > /dev/null 2>&1; then \
+	  echo "frozen: $(FROZEN_TAG) already built and matching"; exit 0; fi; \
+	rm -rf $(FROZEN_START) && mkdir -p $(FROZEN_START)/src && \
+	git archive $(FROZEN_TAG) | tar -x -C $(FROZEN_START)/src && \
+	git rev-parse $(FROZEN_TAG)^{commit} > $(FROZEN_START)/commit && \
+	echo "frozen: building $(FROZEN_TAG) ($$(cut -c1-7 $(FROZEN_START)/commit)) in $(FROZEN_START)" && \
+	$(MAKE) --no-print-directory -C $(FROZEN_START)/src bank-handoff top-frozen FLOW_HOME=$(FLOW_HOME) \
+	  > $(FROZEN_START)/build.log 2>&1 || { tail -30 $(FROZEN_START)/build.log; exit 1; }
+	$(MAKE) --no-print-directory layouts-check LAYOUTS_BUILD=$(FROZEN_BUILD)
+
+frozen-extract: frozen-start
+	@mkdir -p $(FROZEN_OUT)
+	python3 scripts/outline_pins.py $(FROZEN_BANK_DEF) $(FROZEN_OUT)/ssc_bank_release_1_2.def --release $(FROZEN_RELEASE) \
+	  --macro fakeram_256x64 --macro fakeram7_64x28
+	python3 scripts/outline_pins.py $(FROZEN_TOP_DEF) $(FROZEN_OUT)/ssc_top_release_1_2.def --release $(FROZEN_RELEASE) \
+	  --macro ssc_bank --macro fakeram_256x64
+
+frozen-extract-check:
+	@rm -rf build/frozen_extract
+	$(MAKE) --no-print-directory frozen-extract FROZEN_OUT=build/frozen_extract
+	@status=0; for level in ssc_bank ssc_top; do \
+	  if cmp -s build/frozen_extract/$${level}_release_1_2.def flow/frozen/$${level}_release_1_2.def; then \
+	    echo "frozen: $$level extract matches release $(FROZEN_RELEASE)"; \
+	  else echo "frozen: $$level extract differs from release $(FROZEN_RELEASE)"; status=1; fi; \
+	done; exit $$status
+
+# The extract is seen to fail on a DEF cut inside its pins and on one without
+# the macros that it keeps.
+frozen-extract-bad:
+	@rm -rf build/frozen_bad && mkdir -p build/frozen_bad
+	sed '/^    - scan_en /,$$d' $(FROZEN_BANK_DEF) > build/frozen_bad/cut.def
+	! python3 scripts/outline_pins.py build/frozen_bad/cut.def build/frozen_bad/cut_out.def --release bad \
+	  --macro fakeram_256x64 > build/frozen_bad/cut.log 2>&1 && grep -q "lacks END PINS" build/frozen_bad/cut.log \
+	  && echo "outline_pins: fails on a DEF cut inside its pins, as it must"
+	! python3 scripts/outline_pins.py $(FROZEN_BANK_DEF) build/frozen_bad/none.def --release bad \
+	  --macro ssc_bank > build/frozen_bad/none.log 2>&1 && grep -q "no macro of ssc_bank" build/frozen_bad/none.log \
+	  && echo "outline_pins: fails on a DEF without the named macros, as it must"

@@ -1,5 +1,4 @@
 SIGNOFF_JOBS ?= $(NUM_CORES)
-SIGNOFF_LEVELS := ssc_bank ssc_top
 SIGNOFF_LOGS := build/signoff
 SIGNOFF_CHECKS := checks checks-layout
 
@@ -25,29 +24,34 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# both levels to GDS: release 1.0 from its tag, the bank's ECO with its views,
-# and the frozen top with its GDS merged again around the new bank; the final
-# layouts must be release 1.1's
+# both levels to GDS, the bank with its views first, since the top is built on them
 signoff-build:
 	@if [ "$(SIGNOFF_FRESH)" = 1 ]; then $(MAKE) --no-print-directory signoff-clean; fi
 	$(MAKE) --no-print-directory bank-handoff
-	$(MAKE) --no-print-directory top-frozen
-	$(MAKE) --no-print-directory layouts-check
+	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-handoff
 
 signoff-clean: clean-bank top-clean
 	rm -rf build/synth build/ssc_bank/views
 
-# The whole sign-off of each level, bank first. Only SIGNOFF PASS passes,
-# because an open item is still a miss of the design.
+# The whole sign-off of each level and grade. Both grades of a level run side
+# by side, the banks first, since each top configuration reads its bank's run.
+# Only SIGNOFF PASS passes, because an open item is still a miss of the design.
+SIGNOFF_PAIRS := ssc_bank:ssc_bank_900 ssc_top:ssc_top_900
+
 signoff-levels:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$level > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
-	  verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log | tail -1); \
-	  echo "$$level: $${verdict:-no verdict, see $(SIGNOFF_LOGS)/$$level.log}"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  first=$${pair%%:*}; second=$${pair#*:}; \
+	  signoff run signoff/$$first.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$first > $(SIGNOFF_LOGS)/$$first.log 2>&1 & \
+	  signoff run signoff/$$second.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$second > $(SIGNOFF_LOGS)/$$second.log 2>&1; \
+	  wait; \
+	  for level in $$first $$second; do \
+	    verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log | tail -1); \
+	    echo "$$level: $${verdict:-no verdict, see $(SIGNOFF_LOGS)/$$level.log}"; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	  done; \
 	done; \
 	test $$failed -eq 0
 

@@ -22,22 +22,18 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
-# release 1.1: the functional ECO of release 1.0's routed bank (make bank-eco)
 [files]
 synth = "build/synth/ssc_bank/ssc_bank.v"
-def = "build/ssc_bank/results/asap7/ssc_bank/eco/6_final.def"
+def = "build/ssc_bank/results/asap7/ssc_bank/base/6_final.def"
 gds = "build/ssc_bank/views/ssc_bank.gds"
 
+# Release 2.0 lays the bank out anew, inside release 1.2's outline and pins
+# (make frozen-extract writes the start from release 1.2's layout, rebuilt
+# from its tag and held to its digests).
 [frozen]
-start = "build/release_1_0/src/build/ssc_bank/results/asap7/ssc_bank/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # the old ready rule's gates, which the patch removes
-  "_26955_", "_26956_", "_26957_",
-  # the two history flops of the new rule, hung on the clock tree
-  "u_queue.ready_history*",
-]
-reason = "release 1.1 changes only the bank queue's ready rule (specification, Bank pipeline rules): the gates of the old rule's next-state logic for req_ready are removed, and the two history flops that the new rule counts from join the clock tree's leaf beside req_ready and the scan chain; every other cell keeps its place"
+start = "flow/frozen/ssc_bank_release_1_2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top's floorplan, the bump view and the integrator's pin plan are release 1.2's, so the new layout keeps its ports, their shapes, layers and order, and the outline"
 
 [[inserted]]
 hold = { scan_en = 0 }

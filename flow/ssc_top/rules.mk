@@ -47,7 +47,7 @@ TOP_STAGE_INPUTS := 1_synth:flow/ssc_top/config.mk 1_synth:$(TOP_BANK_LEF) 1_syn
 TOP_STAGES := $(sort $(foreach pair,$(TOP_STAGE_INPUTS),$(firstword $(subst :, ,$(pair)))))
 TOP_HOOKS := $(sort $(foreach pair,$(filter-out 1_synth:%,$(TOP_STAGE_INPUTS)),$(CURDIR)/$(lastword $(subst :, ,$(pair)))))
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = CLK_PERIOD=$(LAYOUT_CLK_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ssc_top/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
   BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
@@ -60,11 +60,12 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top-synth: $(TOP_NETLIST)
 
-top-inputs: $(TOP_NETLIST) constraints/ssc_top_func.sdc
+top-inputs: $(TOP_NETLIST) constraints/ssc_top_func.sdc $(LAYOUT_PERIOD_STAMP)
 	@for view in $(TOP_BANK_VIEWS); do \
 	  test -f $$view || { echo "top: bank view $$view is missing; run the bank's flow or name the views in TOP_BANK_LEF, TOP_BANK_LIB_SLOW and TOP_BANK_LIB_FAST"; exit 1; }; \
 	done
 	@mkdir -p $(TOP_RESULTS)
+	@cmp -s $(LAYOUT_PERIOD_STAMP) $(TOP_RESULTS)/clk_period || { cp $(LAYOUT_PERIOD_STAMP) $(TOP_RESULTS)/clk_period; rm -f $(TOP_RESULTS)/1_synth.odb; }
 	@cmp -s $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v || { cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v; rm -f $(TOP_RESULTS)/1_synth.odb; }
 	@cmp -s constraints/ssc_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc || { cp constraints/ssc_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc; rm -f $(TOP_RESULTS)/1_synth.odb; }
 	@for stage in $(TOP_STAGES); do \
