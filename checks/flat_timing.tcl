@@ -259,5 +259,62 @@ dict for {instance pin} $clock_pins {
     [time_of [get_property $pin arrival_min_rise]] [time_of [get_property $pin arrival_max_rise]]
 }
 
+# worst setup path of each class, for the run records (FLAT_CLASSES)
+# A path is put in the first class whose test it meets, by its startpoint,
+# its endpoint and the bank it starts or ends in.
+proc path_class {start end} {
+  set start_bank [lindex [regexp -inline {^u_bank[0-9]} $start] 0]
+  set end_bank [lindex [regexp -inline {^u_bank[0-9]} $end] 0]
+  if {[regexp {^(scan_en|scan_in|rst_n|hrst_n)} $start]} {
+    return "reset and scan enable distribution"
+  }
+  if {[regexp {^(st[01]_|ld[01]_|ret_|pwr_sleep)} $start] && $end_bank eq ""} {
+    return "load-store and retire inputs"
+  }
+  if {[regexp {^(st[01]_|ld[01]_|ret_|pwr_sleep)} $end] && $start_bank eq ""} {
+    return "load-store and retire outputs from top registers"
+  }
+  if {[regexp {^l2_} $start] || [regexp {^l2_} $end]} {
+    return "L2 link"
+  }
+  if {$start_bank ne "" && $end_bank eq ""} {
+    return "bank outputs through the clamps to the top"
+  }
+  if {$start_bank eq "" && $end_bank ne ""} {
+    return "crossbar and region controller into the banks"
+  }
+  if {$start_bank ne ""} {
+    if {[regexp {select_bits|speculative_bits|u_region|rgn_} $start$end]} {
+      return "commit and rollback in the bank"
+    }
+    if {[regexp {u_data_|u_tag_|u_write_buffer} $start$end]} {
+      return "bank read, merge and write around the SRAMs"
+    }
+    return "other bank paths"
+  }
+  if {[regexp {u_table|u_fault_detector} $start$end]} {
+    return "protection tables and chunk check"
+  }
+  return "other top paths"
+}
+
+if {[info exists ::env(FLAT_CLASSES)] && $::env(FLAT_CLASSES) ne ""} {
+  set classes [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [name [get_property $end startpoint]]
+    set finish [name [get_property $end endpoint]]
+    set class [path_class $start $finish]
+    if {![dict exists $classes $class]} {
+      dict set classes $class [list [time_of [get_property $end slack]] $start $finish 0]
+    }
+    dict set classes $class [lreplace [dict get $classes $class] 3 3 [expr {[lindex [dict get $classes $class] 3] + 1}]]
+  }
+  set table [open $::env(FLAT_CLASSES) w]
+  dict for {class entry} $classes {
+    puts $table [join [concat [list $::env(FLAT_MODE) $::env(FLAT_CORNER) $class] $entry] \t]
+  }
+  close $table
+}
+
 emit end
 close $out

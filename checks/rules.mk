@@ -32,7 +32,7 @@ export CHECKS_CELLS CHECKS_MODELS
 CHECKS_BANK_RTL := rtl/ssc_pkg.sv $(sort $(wildcard rtl/ssc_bank*.sv)) rtl/ssc_ram_256x64.sv rtl/ssc_ram_64x28.sv rtl/ssc_clock_gate.sv
 CHECKS_TOP_RTL := rtl/ssc_pkg.sv $(filter-out rtl/ssc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: checks checks-bad check-clamps check-clamps-bad check-power-cycle check-power-cycle-bad \
+.PHONY: checks checks-bad path-classes check-clamps check-clamps-bad check-flat-timing-900 check-flat-timing-900-bad check-power-cycle check-power-cycle-bad \
   check-reset-x check-reset-x-bad check-vt check-vt-bad check-scan check-scan-bank check-scan-top \
   check-scan-small check-scan-bad checks-layout checks-layout-bad check-flat-timing check-flat-timing-bad \
   check-clock-levels check-clock-levels-bad check-supply-lvs check-supply-lvs-bad check-channels check-channels-bad
@@ -41,8 +41,8 @@ checks: check-clamps check-power-cycle check-reset-x check-vt check-scan
 checks-bad: check-clamps-bad check-power-cycle-bad check-reset-x-bad check-vt-bad check-scan-bad
 
 # checks across the levels, on the routed layouts and their sign-off runs
-checks-layout: check-flat-timing check-clock-levels check-supply-lvs check-channels
-checks-layout-bad: check-flat-timing-bad check-clock-levels-bad check-supply-lvs-bad check-channels-bad
+checks-layout: check-flat-timing check-flat-timing-900 check-clock-levels check-supply-lvs check-channels
+checks-layout-bad: check-flat-timing-bad check-flat-timing-900-bad check-clock-levels-bad check-supply-lvs-bad check-channels-bad
 
 # The kit ships cell models for RVT only, so the LVT and SLVT models are
 # renamed copies, made at run time and never kept in the project.
@@ -178,18 +178,26 @@ $(CROSS_LIBERTY_DIR)/asap7sc7p5t_SEQ_%: $(KIT_LIB)/asap7sc7p5t_SEQ_%
 	sed '/timing_type : combinational/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
 
 # flat timing, one mode and corner a session: flat_session SESSION FOLDER BANK_SPEF
+# A session is named MODE_CORNER. The grade's mode func_900 reads the
+# functional SDC at its period.
+session_corner = $(lastword $(subst _, ,$(1)))
+session_mode = $(patsubst %_$(call session_corner,$(1)),%,$(1))
+session_sdc = constraints/ssc_top_$(patsubst func_900,func,$(call session_mode,$(1))).sdc
+session_period = $(if $(filter func_900,$(call session_mode,$(1))),CLK_PERIOD=$(GRADE_CLK_PERIOD))
+GRADE_CLK_PERIOD := 1111
+
 flat_session = rm -f $(2)/$(1).tsv $(2)/$(1).rpt; \
-  FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
-  FLAT_LIBERTY='$(CROSS_LIBERTY_$(word 2,$(subst _, ,$(1))))' \
+  $(call session_period,$(1)) FLAT_MODE=$(call session_mode,$(1)) FLAT_CORNER=$(call session_corner,$(1)) \
+  FLAT_LIBERTY='$(CROSS_LIBERTY_$(call session_corner,$(1)))' \
   FLAT_TOP=ssc_top FLAT_TOP_NETLIST=$(CROSS_TOP_SIGNOFF)/layout/final.v \
-  FLAT_TOP_SPEF=$(CROSS_TOP_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$(1))).spef \
+  FLAT_TOP_SPEF=$(CROSS_TOP_SIGNOFF)/parasitics/$(call session_corner,$(1)).spef \
   FLAT_BANK_MODULE=ssc_bank FLAT_BANKS='$(CROSS_BANKS)' FLAT_BANK_NETLIST=$(CROSS_BANK_SIGNOFF)/layout/final.v \
-  FLAT_BANK_SPEF=$(3) FLAT_SDC=constraints/ssc_top_$(word 1,$(subst _, ,$(1))).sdc \
+  FLAT_BANK_SPEF=$(3) FLAT_SDC=$(call session_sdc,$(1)) \
   FLAT_UNREGISTERED='clk rst_n scan_en scan_in* scan_out*' FLAT_PATHS=3 \
   FLAT_TABLE=$(2)/$(1).tsv FLAT_REPORT=$(2)/$(1).rpt \
   $(CROSS_TIMER) -no_splash -threads $(CROSS_THREADS) -exit checks/flat_timing.tcl > $(2)/$(1).log 2>&1 \
   || { echo "flat session $(1) stopped:"; grep -i "error" $(2)/$(1).log | tail -3; }
-bank_spef = $(CROSS_BANK_SIGNOFF)/parasitics/$(word 2,$(subst _, ,$(1))).spef
+bank_spef = $(CROSS_BANK_SIGNOFF)/parasitics/$(call session_corner,$(1)).spef
 
 CROSS_SESSIONS := func_SS func_FF shift_SS shift_FF
 CROSS_CLOCK_SESSIONS := func_SS func_FF
@@ -201,6 +209,18 @@ check-flat-timing: $(CROSS_LIBERTY_SS) $(CROSS_LIBERTY_FF)
 	  --abstract $(CROSS_TOP_SIGNOFF) --banks $(CROSS_BANKS) > $(CHECKS_DIR)/flat/check.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/flat/check.log; exit $$status
 
+# The grade's flat timing reads the same layouts and parasitics, and is held
+# against the top's run of the grade, which times func_900.
+CROSS_TOP_SIGNOFF_900 ?= $(CROSS_TOP_SIGNOFF)_900
+CROSS_SESSIONS_900 := func_900_SS func_900_FF
+
+check-flat-timing-900: $(CROSS_LIBERTY_SS) $(CROSS_LIBERTY_FF)
+	@mkdir -p $(CHECKS_DIR)/flat_900
+	@$(foreach session,$(CROSS_SESSIONS_900),$(call flat_session,$(session),$(CHECKS_DIR)/flat_900,$(call bank_spef,$(session)));)
+	@python3 checks/flat_timing.py $(foreach session,$(CROSS_SESSIONS_900),$(CHECKS_DIR)/flat_900/$(session).tsv) \
+	  --abstract $(CROSS_TOP_SIGNOFF_900) --banks $(CROSS_BANKS) > $(CHECKS_DIR)/flat_900/check.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/flat_900/check.log; exit $$status
+
 # The bad input loads one bank input net with 0.2 pF more, which the top's
 # abstract cannot see.
 check-flat-timing-bad: $(CROSS_LIBERTY_SS)
@@ -210,6 +230,22 @@ check-flat-timing-bad: $(CROSS_LIBERTY_SS)
 	@python3 checks/flat_timing.py $(CHECKS_DIR)/flat_bad/func_SS.tsv --abstract $(CROSS_TOP_SIGNOFF) \
 	  --banks $(CROSS_BANKS) > $(CHECKS_DIR)/flat_bad/check.log 2>&1 || true
 	@checks/expect_failure.sh check-flat-timing $(CHECKS_DIR)/flat_bad/check.log
+
+# The grade's bad input is the same extra load, in a func_900 session.
+check-flat-timing-900-bad: $(CROSS_LIBERTY_SS)
+	@mkdir -p $(CHECKS_DIR)/flat_900_bad
+	python3 $(CHECKS_CASES)/spef_load.py $(call bank_spef,func_900_SS) $(CHECKS_DIR)/flat_900_bad/ssc_bank.spef --net req_valid --add 0.2
+	@$(call flat_session,func_900_SS,$(CHECKS_DIR)/flat_900_bad,$(CHECKS_DIR)/flat_900_bad/ssc_bank.spef)
+	@python3 checks/flat_timing.py $(CHECKS_DIR)/flat_900_bad/func_900_SS.tsv --abstract $(CROSS_TOP_SIGNOFF_900) \
+	  --banks $(CROSS_BANKS) > $(CHECKS_DIR)/flat_900_bad/check.log 2>&1 || true
+	@checks/expect_failure.sh check-flat-timing $(CHECKS_DIR)/flat_900_bad/check.log
+
+# worst setup path of each class at both grades, for the run records
+path-classes: $(CROSS_LIBERTY_SS) $(CROSS_LIBERTY_FF)
+	@mkdir -p $(CHECKS_DIR)/classes
+	@$(foreach session,func_SS func_900_SS,export FLAT_CLASSES=$(CHECKS_DIR)/classes/$(session).classes.tsv; \
+	  $(call flat_session,$(session),$(CHECKS_DIR)/classes,$(call bank_spef,$(session)));)
+	@python3 checks/path_classes.py $(CHECKS_DIR)/classes/func_SS.classes.tsv $(CHECKS_DIR)/classes/func_900_SS.classes.tsv
 
 # clock skew and insertion across the levels, against the specification
 CLOCK_CHECK = python3 checks/clock_levels.py --views SS=$(CROSS_BANK_VIEW_SS) FF=$(CROSS_BANK_VIEW_FF)

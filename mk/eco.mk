@@ -151,7 +151,8 @@ layouts-check-bad:
 # release 2.0: new layouts inside release 1.2's outline and pins
 # The start of each level's [frozen] section is an extract of release 1.2's
 # final DEF: die, rows, macros and pins. make frozen-extract rebuilds release
-# 1.2 from its tag in a folder of its own, holds its layouts to the digests
+# 1.2 from its tag in a clone of its own (its build rebuilds release 1.0 from
+# that release's tag in turn), holds its layouts to the digests
 # that it kept (release 1.1's), and writes the extracts again; make
 # frozen-extract-check compares them with the committed ones.
 FROZEN_TAG := v1.2
@@ -168,8 +169,8 @@ frozen-start:
 	@if [ -f $(FROZEN_START)/commit ] && [ "$$(cat $(FROZEN_START)/commit)" = "$$(git rev-parse $(FROZEN_TAG)^{commit})" ] \
 	  && $(MAKE) --no-print-directory -s layouts-check LAYOUTS_BUILD=$(FROZEN_BUILD) > /dev/null 2>&1; then \
 	  echo "frozen: $(FROZEN_TAG) already built and matching"; exit 0; fi; \
-	rm -rf $(FROZEN_START) && mkdir -p $(FROZEN_START)/src && \
-	git archive $(FROZEN_TAG) | tar -x -C $(FROZEN_START)/src && \
+	rm -rf $(FROZEN_START) && mkdir -p $(FROZEN_START) && \
+	git clone -q $(CURDIR) $(FROZEN_START)/src && git -C $(FROZEN_START)/src checkout -q $(FROZEN_TAG) && \
 	git rev-parse $(FROZEN_TAG)^{commit} > $(FROZEN_START)/commit && \
 	echo "frozen: building $(FROZEN_TAG) ($$(cut -c1-7 $(FROZEN_START)/commit)) in $(FROZEN_START)" && \
 	$(MAKE) --no-print-directory -C $(FROZEN_START)/src bank-handoff top-frozen FLOW_HOME=$(FLOW_HOME) \
