@@ -161,7 +161,7 @@ ci-function:
 # equivalence of the placed bank and its RTL
 ci-equivalence: bank-equivalence
 
-# early sign-off of both levels' constraints
+# early sign-off of both levels' constraints, at both grades
 # CI builds no bank views, so the top's early run has the banks as black boxes
 # and leaves their exceptions unmatched as a note; in a checkout that holds the
 # views it judges them. The scan-enable bound into the hclk flops is set only
@@ -169,7 +169,9 @@ ci-equivalence: bank-equivalence
 CI_TOP_NETLIST := build/synth/ssc_top_early/ssc_top.v
 ci-early: bank-place $(CI_TOP_NETLIST)
 	signoff run signoff/ssc_bank.toml -j $(NUM_CORES) --early $(BANK_RESULTS)/3_place.def --out build/ssc_bank/early
+	signoff run signoff/ssc_bank_900.toml -j $(NUM_CORES) --early $(BANK_RESULTS)/3_place.def --out build/ssc_bank/early_900
 	signoff run signoff/ssc_top.toml -j $(NUM_CORES) --early $(CI_TOP_NETLIST) --out build/synth/ssc_top_early/early
+	signoff run signoff/ssc_top_900.toml -j $(NUM_CORES) --early $(CI_TOP_NETLIST) --out build/synth/ssc_top_early/early_900
 
 # floorplan and scan targets of the bank
 ci-floorplan: bank-place

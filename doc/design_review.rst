@@ -1,7 +1,7 @@
 Kirkenes-SSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M4. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). The change of the bank's ``req_ready`` rule for release 1.1 was reviewed by a reviewer who had no part in it, working a full input queue through stalls, misses, region commands, overflow, flush, reset and two saturated banks in the specification and the RTL (rows Q1 to Q11). For release 1.2 the pair model and the return-path run found three faults in the documents, not in the RTL (rows P1 to P3). Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M4. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). The change of the bank's ``req_ready`` rule for release 1.1 was reviewed by a reviewer who had no part in it, working a full input queue through stalls, misses, region commands, overflow, flush, reset and two saturated banks in the specification and the RTL (rows Q1 to Q11). For release 1.2 the pair model and the return-path run found three faults in the documents, not in the RTL (rows P1 to P3). For release 2.0 the Design review of the architecture plan, section Review of the speed-grade plan, gives five faults in the plan of the 900 MHz grade (the specification, Speed grade), against the budgets and limits and at mode changes. They are rows G1 to G5 here, S1 to S5 there. Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +227,28 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The interface specification gave ``ldN_ready`` as high while the return queue can take one more load, without the number, so a load-store unit could not tell how many loads it may have outstanding with ``ldN_rready`` low. The specification also gave the idle edges after an edge that the top leaves empty only as a bound (up to four).
      - The interface specification states nine loads a port (eight queue entries and the return register). Bank pipeline rules gives the exact idle edges that the pair model proves.
      - ``+test=returns``, ``+test=saturation``, ``make model``
+   * - G1
+     - high
+     - The bank's ``VSS`` drop at 800 MHz is 0.668% at 1.25 times peak against its share of 0.75%. Scaled by 1.125 for 900 MHz it is 0.751%, so the grade fails the per-level split before any SLVT or upsizing is added, though the rail's total (about 2.88%) fits.
+     - The grade's limit is the requirements' 3% a rail at 1.25 times the grade's peak. The split between the levels is derived again for the grade from the measured drops (the specification, Static IR drop).
+     - ``make exit`` (``exit-ir-900``, with the project's own power and drop at 1.111 ns and SRAM estimates scaled by 1.125, and ``exit-ir-900-bad`` on a raised load)
+   * - G2
+     - high
+     - The testbench runs ``hclk`` at 2 x 1.0056 times the ``clk`` period, which at 1.111 ns is 2.234 ns, faster than the 2.5 ns of the constraints, and sign-off's power check refuses that. Run at 1.25 ns instead, ``clk`` is 12% slow, which it also refuses.
+     - The grade's configurations judge power in ``func`` (``[power] mode``). The grade's power and drop come from the project's own run at 1.111 ns, stated as an overestimate because ``hclk`` runs fast.
+     - power and drop at both grades in run record 16, each with the run that made it
+   * - G3
+     - high
+     - With ``ssc_bank`` and ``ssc_bank_900`` both run on one bank layout, the top's levels check takes whichever bank run it finds. If the grade is OPEN at the bank, the 800 MHz top reads OPEN too and its release bars fail.
+     - Each top configuration names its bank run under ``[[macro]] report`` (``ssc_top`` the ``ssc_bank`` run, ``ssc_top_900`` the ``ssc_bank_900`` run).
+     - ``make signoff``, which runs both bank configurations before both top configurations
+   * - G4
+     - high
+     - The top catches 26 of 30 mutants, exactly the bar. Retiming the top's RTL draws new mutants, and a new survivor cannot get a better test while the testbench is locked for this release, so ``mutants`` would fail in both top configurations.
+     - RTL retiming only in the bank. The top's RTL does not change in release 2.0, and a top path class that placement, Vt and sizing cannot close stays open with its report.
+     - the bank's mutants drawn again after any bank RTL change, at or above the bar (no RTL changed in release 2.0)
+   * - G5
+     - medium
+     - A grade configuration that includes only the locked limits loses the project's port budgets (the bank's ports then have no driver, so ``sdc`` fails in ``func`` and ``shift``) and, at the top, the bump sources that feed ``grid`` and ``ir``.
+     - Each grade configuration holds its level's configuration whole and adds ``func_900`` only: ``ssc_bank_900`` includes ``ssc_bank``, and both top configurations include the same common file and the same limits, budgets and bump sources.
+     - the ``func`` and ``shift`` figures of each grade configuration equal those of the level's own configuration on the same layout (run record 16)

@@ -186,34 +186,42 @@ Each port's budget is an input or output delay against the clock arrival at the 
 
    * - ports
      - clock
-     - maximum input and output delay
+     - maximum input and output delay, 800 MHz
+     - maximum input and output delay, 900 MHz
      - minimum input and output delay
    * - ``st0_``, ``st1_``, ``ld0_``, ``ld1_``, ``ret_``
      - ``clk``
      - 500 ps
+     - 444.4 ps
      - 0 ps
    * - ``l2_``
      - ``clk``
      - 560 ps
+     - 497.8 ps
      - 0 ps
    * - ``ahb_``
      - ``hclk``
+     - 1,250 ps
      - 1,250 ps
      - 0 ps
    * - ``pwr_sleep_req``, ``pwr_sleep_ack``
      - ``clk``
      - 500 ps
+     - 444.4 ps
      - 0 ps
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - ``clk``, ``hclk`` for chain 2
      - 250 ps
+     - 250 ps
      - 0 ps
+
+The block has two speed grades on one layout: 800 MHz (mode ``func``) and 900 MHz (mode ``func_900``, ``clk`` at 1.111 ns, ``hclk`` unchanged). At 900 MHz the ``clk`` budgets are the same shares of the period as at 800 MHz (40% and 44.8%), because the neighbours run at the same grade. Their wire and clock-to-output delays do not shrink with the period, so a core that keeps its 800 MHz port timing at 900 MHz must check it against the slack that the run records give against the 500 and 560 ps budgets at 1.111 ns.
 
 Sign-off drives every input with ``BUFx2_ASAP7_75t_R`` and loads every output with 5 fF. The core must drive each input at least as strongly, within the maximum input delay, and load each output with at most 5 fF.
 
 Hold at the inputs needs a minimum input delay of 0 ps against the early budget reference, with any driver. An input that changes no earlier than that arrival meets hold at every corner even with an ideal edge. The tightest input is ``scan_in[2]`` at FF, with about 9 ps to spare on an ideal edge and 14.0 ps behind ``BUFx2_ASAP7_75t_R``. Any earlier change needs the core's own check against the views' hold arcs.
 
-``rst_n``, ``hrst_n`` and ``pwr_sc_good`` are asynchronous inputs, and ``pwr_sc_on`` is sampled by the regulator without a clock. Inside the block each is bounded to one ``clk`` period, and so is ``scan_en`` into the ``hclk`` flops. Such a bound counts from or to a register without its clock latency, which a timing view cannot express, so the core must not time these ports as synchronous.
+``rst_n``, ``hrst_n`` and ``pwr_sc_good`` are asynchronous inputs, and ``pwr_sc_on`` is sampled by the regulator without a clock. Inside the block each is bounded to one ``clk`` period of the grade, and ``scan_en`` into the ``hclk`` flops to one ``hclk`` period. Such a bound counts from or to a register without its clock latency, which a timing view cannot express, so the core must not time these ports as synchronous.
 
 Resets and power-up
 -------------------

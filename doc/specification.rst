@@ -188,24 +188,27 @@ Clocks
 
    * - clock
      - period, func
+     - period, func_900
      - period, shift
      - setup uncertainty
      - hold uncertainty
      - feeds
    * - ``clk``
      - 1.25 ns
+     - 1.111 ns
      - 10 ns
      - 35 ps
      - 8 ps
      - the top, and each bank through its own clock gate
    * - ``hclk``
      - 2.5 ns
+     - 2.5 ns
      - 10 ns
      - 75 ps
      - 8 ps
      - the AHB registers and their side of the crossings
 
-``clk`` and ``hclk`` are asynchronous. Every crossing goes through ``ssc_sync`` (two flops) or the AHB command handshake, and is timed with a maximum delay of one ``clk`` period and no hold check. ``clk`` enters at the south edge under the partition row, ``hclk`` on the west edge.
+``clk`` and ``hclk`` are asynchronous. Every crossing goes through ``ssc_sync`` (two flops) or the AHB command handshake, and is timed with a maximum delay of one ``clk`` period of the mode and no hold check. ``clk`` enters at the south edge under the partition row, ``hclk`` on the west edge.
 
 Resets
 ------
@@ -226,12 +229,51 @@ Modes
      - ``clk`` 800 MHz, ``hclk`` 400 MHz
      - low
      - normal operation
+   * - ``func_900``
+     - ``clk`` 900 MHz, ``hclk`` 400 MHz
+     - low
+     - normal operation at the 900 MHz grade (Speed grade)
    * - ``shift``
      - both at 100 MHz
      - high
      - clamps held open, ``pwr_sc_on`` held high, bank clock gates enabled through their test enable
 
 Scan is full scan with muxed scan flops, in 11 chains that each stay inside one level and one clock (the interface specification, Scan). Chains are stitched by location after the first global placement, and each ends on a register that reset sets, never on a synchronizer's first stage, so that ``scan_out`` is known once reset has acted in operation (the interface specification, Resets). Holding the clamps open and ``pwr_sc_on`` high in ``shift`` keeps a pattern shifted through the sequencer's flops from clamping the bank chains or switching ``VDD_SC`` off.
+
+Speed grade
+-----------
+
+The block has a second speed grade, with ``clk`` at 900 MHz (1.111 ns) and every other condition as in ``func``: SS, 0.63 V, 100 C and 5% OCV, 35 ps setup and 8 ps hold uncertainty, ``hclk`` at 2.5 ns and shift at 10 ns. The function, the pins and their cycles, the outline, the bump view, the rails and the macros are the same. One layout of each level serves both grades: both levels are synthesized and laid out at 1.111 ns, and ``func`` and ``shift`` must pass on the same layouts.
+
+The grade's mode ``func_900`` reads the functional constraints with ``CLK_PERIOD`` set to 1111 ps. Every ``clk`` port budget is a share of the period, because the neighbours on the load-store, retire and L2 sides run at the same grade and keep their share of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share of the ``clk`` period
+     - ``func``
+     - ``func_900``
+   * - load-store unit, retire unit, power controller handshake
+     - 40%
+     - 500 ps
+     - 444.4 ps
+   * - L2 link
+     - 44.8%
+     - 560 ps
+     - 497.8 ps
+   * - AHB, on ``hclk``
+     - unchanged
+     - 1,250 ps
+     - 1,250 ps
+   * - scan pins, from the tester
+     - unchanged
+     - 250 ps
+     - 250 ps
+
+Budgets are rounded up to 0.1 ps. The neighbours' wire and clock-to-output delays do not shrink with the period, so the run records also give the slack of the top's port paths against the absolute 800 MHz budgets (500 and 560 ps) at 1.111 ns. Bounds of one ``clk`` period (crossings, the asynchronous inputs, ``pwr_sc_on``) are 1.111 ns in ``func_900``. The bank's boundary budgets are the same shares (Budgets, Bank boundary).
+
+Sign-off judges the grade with configurations of its own, ``ssc_bank_900`` and ``ssc_top_900``, each holding its level's configuration whole and adding ``func_900``. Their power runs in ``func``, because the testbench runs ``hclk`` at twice the ``clk`` period (2.234 ns at 1.111 ns), faster than its 2.5 ns. The grade's power and static drop come from the project's own run at 1.111 ns, which overstates them, since ``hclk`` then runs fast (Budgets, Static IR drop). Each top configuration names the bank run that its levels check reads.
 
 Power domains and sequencing
 ----------------------------
@@ -330,29 +372,29 @@ Budgets
 Bank boundary
 ~~~~~~~~~~~~~
 
-Every bank input and output is registered inside the bank, except ``clk``, ``rst_n``, ``scan_en`` and the chain ends. The 1.25 ns period less the 35 ps setup uncertainty is shared between the top and the bank as follows. The delays are measured against the mean clock arrival at the bank's port registers.
+Every bank input and output is registered inside the bank, except ``clk``, ``rst_n``, ``scan_en`` and the chain ends. The period less the 35 ps setup uncertainty is shared between the top and the bank as follows, the top's part as a share of the period. The delays are measured against the mean clock arrival at the bank's port registers.
 
 .. list-table::
    :header-rows: 1
 
    * - bank ports
-     - top's part
-     - bank's part
-     - top's path
+     - top's part (share, ``func``, ``func_900``)
+     - bank's part (``func``, ``func_900``)
+     - top's path at 800 MHz
    * - registered inputs (``req_*``, ``rgn_*``, ``fill_*``, ``miss_ready``, ``wb_ready``, ``ctl_flush``)
-     - 800 ps
-     - 415 ps, pin to input register
+     - 64%, 800 ps, 711.1 ps
+     - 415 ps, 365 ps, pin to input register
      - table read 240, chunk check and grant 150, strip wire to the far bank 280 (670 ps at SS)
    * - ``rst_n``, ``scan_en``, ``scan_in``
-     - 600 ps
-     - 615 ps for the bank's buffer tree
+     - 48%, 600 ps, 533.3 ps
+     - 615 ps, 543 ps for the bank's buffer tree
      - synchronizer or scan pin and 550 um of strip wire, about 500 ps
    * - registered outputs
-     - 450 ps
-     - 765 ps, output register to pin
+     - 36%, 450 ps, 400 ps
+     - 765 ps, 676 ps, output register to pin
      - clamp 25, 250 um of strip wire 130, return crossbar 100, and setup of the top register
 
-The top's own port budgets are the specification's: 500 ps at the load-store and retire ports, 560 ps at the L2 link and 1,250 ps at AHB, each as input and output delay.
+The top's own port budgets are the specification's: 500 ps at the load-store and retire ports, 560 ps at the L2 link and 1,250 ps at AHB, each as input and output delay, and at the grade the shares of Speed grade. The flat timing check (``make check-flat-timing`` and ``check-flat-timing-900``) times both levels together in each mode, so a split that one level overspends shows there.
 
 Static IR drop
 ~~~~~~~~~~~~~~
