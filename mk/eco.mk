@@ -1,6 +1,9 @@
 # release 1.1: functional ECO on the release 1.0 layouts
 # The start is rebuilt from the tag in a folder of its own, and its final DEF
-# and GDS must match the digests that release 1.0 recorded.
+# and GDS must match the digests that release 1.0 recorded. Release 2.0's
+# make signoff lays both levels out anew and uses none of these targets,
+# which redo release 1.1's patch on release 1.0's layouts in their own
+# variants (eco, frozen).
 ECO_TAG := v1.0
 ECO_START := build/release_1_0
 ECO_START_BUILD := $(ECO_START)/src/build
@@ -91,8 +94,8 @@ top-frozen: eco-start $(TOP_MERGE_GDS)
 	cp $(addprefix $(ECO_START_TOP).,odb def v sdc spef) $(TOP_FROZEN_DIR)/
 	$(TOP_FLOW) FLOW_VARIANT=frozen do-gds > $(TOP_WORK)/frozen_gds.log 2>&1 || { tail -30 $(TOP_WORK)/frozen_gds.log; exit 1; }
 	@grep -h "ERROR\|orphan" $(TOP_WORK)/logs/asap7/ssc_top/frozen/6_1_merge.log || true
-	@cmp -s $(ECO_START_TOP).def $(TOP_FINAL).def || { echo "top: $(TOP_FINAL).def differs from release 1.0"; exit 1; }
-	@ls -l $(TOP_FINAL).def $(TOP_FINAL).gds
+	@cmp -s $(ECO_START_TOP).def $(TOP_FROZEN_DIR)/6_final.def || { echo "top: $(TOP_FROZEN_DIR)/6_final.def differs from release 1.0"; exit 1; }
+	@ls -l $(TOP_FROZEN_DIR)/6_final.def $(TOP_FROZEN_DIR)/6_final.gds
 
 # the start check, seen to fail on a changed digest and on a cut GDS
 .PHONY: eco-start-check-bad
@@ -115,11 +118,11 @@ BANK_ECO_CELLS := eco* *__eco* u_queue.ready_history*
 
 .PHONY: bank-eco-picture
 bank-eco-picture:
-	@test -f $(BANK_FINAL).def || { echo "eco: no patched bank $(BANK_FINAL).def; run make bank-eco first"; exit 1; }
-	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$(BANK_FINAL).def PICTURE_PNG=$(CURDIR)/$(BANK_ECO_PICTURE) \
+	@test -f $(BANK_ECO_DIR)/6_final.def || { echo "eco: no patched bank $(BANK_ECO_DIR)/6_final.def; run make bank-eco first"; exit 1; }
+	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$(BANK_ECO_DIR)/6_final.def PICTURE_PNG=$(CURDIR)/$(BANK_ECO_PICTURE) \
 	  PICTURE_HIGHLIGHT='$(BANK_ECO_CELLS)' PICTURE_SIGNALS=0 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init scripts/picture.tcl > $(BANK_ECO_LOGS)/picture.log 2>&1 || { tail -20 $(BANK_ECO_LOGS)/picture.log; exit 1; }
-	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$(BANK_FINAL).def PICTURE_PNG=$(CURDIR)/$(BANK_ECO_PATCH_PICTURE) \
+	PICTURE_LEFS='$(BANK_LEFS)' PICTURE_DEF=$(BANK_ECO_DIR)/6_final.def PICTURE_PNG=$(CURDIR)/$(BANK_ECO_PATCH_PICTURE) \
 	  PICTURE_HIGHLIGHT='$(BANK_ECO_CELLS)' PICTURE_MARGIN=4 PICTURE_SIGNALS=0 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init scripts/picture.tcl > $(BANK_ECO_LOGS)/picture_patch.log 2>&1 || { tail -20 $(BANK_ECO_LOGS)/picture_patch.log; exit 1; }
 	@grep -h "^picture:" $(BANK_ECO_LOGS)/picture.log
@@ -127,9 +130,10 @@ bank-eco-picture:
 # release 1.2 keeps release 1.1's layouts of both levels
 # Its changes are in the testbench, the models and the hand-off, so the final
 # DEF and GDS of each level must match the digests that release 1.1 recorded.
+# Release 2.0 checks so release 1.2's rebuild (FROZEN_BUILD, below).
 KEPT_DIGESTS := flow/eco/release_1_1.sha256
 KEPT_RELEASE := v1.1
-LAYOUTS_BUILD := build
+LAYOUTS_BUILD = $(FROZEN_BUILD)
 
 .PHONY: layouts-check layouts-check-bad
 layouts-check:
@@ -143,7 +147,7 @@ layouts-check-bad:
 	  test $$? -ne 0 && grep -q "differs from" build/layouts_bad/digest.log && echo "layouts-check: fails on a changed digest, as it must"
 	head -1 $(KEPT_DIGESTS) > build/layouts_bad/bank_def.sha256
 	def=$$(awk '{print $$3}' build/layouts_bad/bank_def.sha256); mkdir -p build/layouts_bad/tree/$$(dirname $$def) && \
-	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN ssc_bank_changed ;/' build/$$def > build/layouts_bad/tree/$$def
+	  sed '0,/^DESIGN /s/^DESIGN .*/DESIGN ssc_bank_changed ;/' $(LAYOUTS_BUILD)/$$def > build/layouts_bad/tree/$$def
 	$(MAKE) --no-print-directory layouts-check KEPT_DIGESTS=build/layouts_bad/bank_def.sha256 \
 	  LAYOUTS_BUILD=build/layouts_bad/tree > build/layouts_bad/layout.log 2>&1; \
 	  test $$? -ne 0 && grep -q "differs from" build/layouts_bad/layout.log && echo "layouts-check: fails on a changed bank DEF, as it must"
