@@ -10,7 +10,7 @@ name = "ssc_bank"
 lef = "build/ssc_bank/views/ssc_bank.lef"
 lib = { slow = "build/ssc_bank/views/ssc_bank_slow.lib", typical = "$bank_typical", fast = "build/ssc_bank/views/ssc_bank_fast.lib" }
 gds = "build/ssc_bank/views/ssc_bank.gds"
-report = "build/signoff/ssc_bank_900"
+report = "build/signoff/ssc_bank_900/report.json"
 
 [[mode]]
 name = "func_900"
