@@ -38,14 +38,16 @@ signoff-clean: clean-bank top-clean
 # by side, the banks first, since each top configuration reads its bank's run.
 # Only SIGNOFF PASS passes, because an open item is still a miss of the design.
 SIGNOFF_PAIRS := ssc_bank:ssc_bank_900 ssc_top:ssc_top_900
+# SIGNOFF_ARGS=--release makes these runs the release bars as well
+SIGNOFF_ARGS ?=
 
 signoff-levels:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
 	  first=$${pair%%:*}; second=$${pair#*:}; \
-	  signoff run signoff/$$first.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$first > $(SIGNOFF_LOGS)/$$first.log 2>&1 & \
-	  signoff run signoff/$$second.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$second > $(SIGNOFF_LOGS)/$$second.log 2>&1; \
+	  signoff run signoff/$$first.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$first > $(SIGNOFF_LOGS)/$$first.log 2>&1 & \
+	  signoff run signoff/$$second.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$second > $(SIGNOFF_LOGS)/$$second.log 2>&1; \
 	  wait; \
 	  for level in $$first $$second; do \
 	    verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$level.log | tail -1); \
