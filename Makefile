@@ -43,7 +43,7 @@ $(LAYOUT_PERIOD_STAMP): FORCE
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
-.PHONY: all synth bank-place bank-equivalence bank-views bank-handoff bank-shift-views ci ci-function ci-bank-place ci-equivalence ci-early ci-floorplan bank-picture clean-bank
+.PHONY: all synth bank-place bank-equivalence bank-views bank-handoff bank-shift-views bank-900-views ci ci-function ci-bank-place ci-equivalence ci-early ci-floorplan bank-picture clean-bank
 all: bank-place
 
 # continuous integration; included rules add their own targets to CI_TARGETS
@@ -233,6 +233,33 @@ bank-shift-views:
 	$(call bank_shift_view,slow,$(KIT_SS_LIBERTY),$(BANK_SHIFT_SPEF_SLOW),$(BANK_SHIFT_REFERENCE_SLOW))
 	$(call bank_shift_view,fast,$(KIT_FF_LIBERTY),$(BANK_SHIFT_SPEF_FAST),$(BANK_SHIFT_REFERENCE_FAST))
 	@ls $(BANK_SHIFT_VIEWS)/ssc_bank_shift_*.lib
+
+# 900 MHz grade views
+# They are written as the shift views are, from the functional SDC at the
+# period that sign-off's func_900 mode passes in as CLK_PERIOD, with that
+# run's parasitics and constraints of each corner (BANK_900_*).
+BANK_900_PERIOD := $(shell sed -n 's/^vars = { CLK_PERIOD = "\([0-9]*\)" }/\1/p' signoff/ssc_bank_900.toml)
+BANK_900_VIEWS ?= $(BANK_VIEWS)/func_900
+BANK_900_SDC ?= constraints/ssc_bank_func.sdc
+BANK_900_SPEF_SLOW ?= $(BANK_FINAL).spef
+BANK_900_SPEF_FAST ?= $(BANK_FINAL).spef
+BANK_900_REFERENCE_SLOW ?=
+BANK_900_REFERENCE_FAST ?=
+
+bank_900_view = CLK_PERIOD=$(BANK_900_PERIOD) VIEW_CORNER=$(1) VIEW_MODE=func_900 VIEW_LIBERTY='$(2) $(BANK_MACRO_LIBERTY)' \
+  VIEW_DB=$(BANK_FINAL).odb VIEW_SDC=$(BANK_900_SDC) VIEW_SPEF=$(3) VIEW_DIR=$(BANK_900_VIEWS) VIEW_DRIVER=$(BANK_VIEW_DRIVER) \
+  VIEW_REFERENCE_SDC=$(4) $(PNR_EXE) -exit flow/ssc_bank/views.tcl > $(BANK_900_VIEWS)/func_900_$(1).log 2>&1 \
+  || { tail -20 $(BANK_900_VIEWS)/func_900_$(1).log; exit 1; }
+
+bank-900-views:
+	@test -n "$(BANK_900_PERIOD)" || { echo "bank: signoff/ssc_bank_900.toml gives no CLK_PERIOD"; exit 1; }
+	@for file in $(BANK_FINAL).odb $(BANK_900_SDC) $(BANK_900_SPEF_SLOW) $(BANK_900_SPEF_FAST); do \
+	  test -s $$file || { echo "bank: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(BANK_900_VIEWS)
+	$(call bank_900_view,slow,$(KIT_SS_LIBERTY),$(BANK_900_SPEF_SLOW),$(BANK_900_REFERENCE_SLOW))
+	$(call bank_900_view,fast,$(KIT_FF_LIBERTY),$(BANK_900_SPEF_FAST),$(BANK_900_REFERENCE_FAST))
+	@ls $(BANK_900_VIEWS)/ssc_bank_func_900_*.lib
 
 # picture of the routed bank
 bank-picture: bank-final

@@ -11,10 +11,11 @@ READBACK_KIT = SS=$(filter %SEQ_RVT_SS_nldm_220123.lib,$(KIT_SS_LIBERTY)) \
 READBACK_THREADS := 3
 
 .PHONY: check-views check-views-bad check-top-views check-top-views-bad check-bank-views check-bank-views-bad \
-  check-shift-views check-bank-shift-views check-top-shift-views check-shift-views-bad
+  check-shift-views check-bank-shift-views check-top-shift-views check-shift-views-bad \
+  check-900-views check-bank-900-views check-top-900-views check-900-views-bad
 
-check-views: check-bank-views check-top-views check-shift-views
-check-views-bad: check-bank-views-bad check-top-views-bad check-shift-views-bad
+check-views: check-bank-views check-top-views check-shift-views check-900-views
+check-views-bad: check-bank-views-bad check-top-views-bad check-shift-views-bad check-900-views-bad
 
 # top in the core
 # The core's netlist holds the top alone, each port wired to a core port of
@@ -180,3 +181,47 @@ check-shift-views-bad:
 	python3 -B $(CHECKS_CASES)/view_edit.py $(READBACK_BANK_SHIFT_SS) $(READBACK)/shift_bad/port/ssc_bank_shift_SS.lib --drop-pin 'scan_out[1]'
 	@$(call shift_readback,ssc_bank,$(READBACK)/shift_bad/port,$(READBACK_BANK_LEF),$(READBACK)/shift_bad/port/ssc_bank_shift_SS.lib,$(READBACK_BANK_SHIFT_FF),$(READBACK_BANK_SIGNOFF)) || true
 	@checks/expect_failure.sh check-bank-shift-views $(READBACK)/shift_bad/port/check.log
+
+# 900 MHz grade views of both levels in the core
+# The func_900 views are read back as the shift views are, against the
+# func_900 figures of the grade's own runs, and each level keeps the tolerance
+# of its functional read-back. No port group is held on its own.
+READBACK_TOP_900_SIGNOFF ?= $(HANDOFF_TOP_900_SIGNOFF)
+READBACK_BANK_900_SIGNOFF ?= $(HANDOFF_BANK_900_SIGNOFF)
+READBACK_TOP_900_SS ?= $(READBACK_HANDOFF)/ssc_top/ssc_top_func_900_SS.lib
+READBACK_TOP_900_FF ?= $(READBACK_HANDOFF)/ssc_top/ssc_top_func_900_FF.lib
+READBACK_BANK_900_SS ?= $(READBACK_HANDOFF)/ssc_bank/ssc_bank_func_900_SS.lib
+READBACK_BANK_900_FF ?= $(READBACK_HANDOFF)/ssc_bank/ssc_bank_func_900_FF.lib
+READBACK_900_CORNERS := SS FF
+READBACK_900_KIT = $(filter $(addsuffix =%,$(READBACK_900_CORNERS)),$(READBACK_KIT))
+READBACK_900_TOLERANCE_ssc_top := --tolerance $(READBACK_TOP_TOLERANCE_PS)
+READBACK_900_TOLERANCE_ssc_bank := --optimism $(READBACK_BANK_OPTIMISM_PS) --pessimism $(READBACK_BANK_PESSIMISM_PS)
+
+# the whole check: grade_readback LEVEL FOLDER LEF LIBERTY_SS LIBERTY_FF SIGNOFF
+grade_readback = $(call core_session,SS,$(2),$(3),$(4),$(1),func_900); $(call core_session,FF,$(2),$(3),$(5),$(1),func_900); \
+  python3 -B checks/top_views.py --name check-$(subst ssc_,,$(1))-900-views --mode func_900 --layout $(6)/layout/final.def \
+  --lef $(3) --macro $(1) --views SS=$(4) FF=$(5) --kit $(READBACK_900_KIT) --core SS=$(2)/core_SS.tsv FF=$(2)/core_FF.tsv \
+  --budgets $(foreach corner,$(READBACK_900_CORNERS),$(corner)=$(READBACK_HANDOFF)/$(1)/$(1)_func_900_$(corner).budgets.tsv) \
+  --signoff $(6) $(READBACK_900_TOLERANCE_$(1)) > $(2)/check.log 2>&1
+
+check-900-views: check-bank-900-views check-top-900-views
+
+check-bank-900-views:
+	@rm -rf $(READBACK)/900_bank && mkdir -p $(READBACK)/900_bank
+	@$(call grade_readback,ssc_bank,$(READBACK)/900_bank,$(READBACK_BANK_LEF),$(READBACK_BANK_900_SS),$(READBACK_BANK_900_FF),$(READBACK_BANK_900_SIGNOFF)); \
+	  status=$$?; cat $(READBACK)/900_bank/check.log; exit $$status
+
+check-top-900-views:
+	@rm -rf $(READBACK)/900_top && mkdir -p $(READBACK)/900_top
+	@$(call grade_readback,ssc_top,$(READBACK)/900_top,$(READBACK_TOP_LEF),$(READBACK_TOP_900_SS),$(READBACK_TOP_900_FF),$(READBACK_TOP_900_SIGNOFF)); \
+	  status=$$?; cat $(READBACK)/900_top/check.log; exit $$status
+
+# The bad inputs are the bank's slow and fast func_900 views swapped, and the
+# top's slow func_900 view without the load port ld1_rdata[17].
+check-900-views-bad:
+	@rm -rf $(READBACK)/900_bad && mkdir -p $(READBACK)/900_bad/corner $(READBACK)/900_bad/port
+	@$(call grade_readback,ssc_bank,$(READBACK)/900_bad/corner,$(READBACK_BANK_LEF),$(READBACK_BANK_900_FF),$(READBACK_BANK_900_SS),$(READBACK_BANK_900_SIGNOFF)) || true
+	@checks/expect_failure.sh check-bank-900-views $(READBACK)/900_bad/corner/check.log
+	python3 -B $(CHECKS_CASES)/view_edit.py $(READBACK_TOP_900_SS) $(READBACK)/900_bad/port/ssc_top_func_900_SS.lib --drop-pin 'ld1_rdata[17]'
+	@$(call grade_readback,ssc_top,$(READBACK)/900_bad/port,$(READBACK_TOP_LEF),$(READBACK)/900_bad/port/ssc_top_func_900_SS.lib,$(READBACK_TOP_900_FF),$(READBACK_TOP_900_SIGNOFF)) || true
+	@checks/expect_failure.sh check-top-900-views $(READBACK)/900_bad/port/check.log

@@ -3,8 +3,10 @@ import argparse
 import filecmp
 import glob
 import hashlib
+import itertools
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -80,7 +82,8 @@ class Level:
         self.lines.append((target, origin))
 
     def write(self):
-        with open(os.path.join(self.out, f".{self.name}.{self.step}.sources"), "w") as out:
+        # appended, since a level's views come from more than one step
+        with open(os.path.join(self.out, f".{self.name}.{self.step}.sources"), "a") as out:
             for target, origin in self.lines:
                 out.write(f"{target}\t{origin}\n")
 
@@ -203,6 +206,71 @@ def summary_text(run):
     return "\n".join(lines) + "\n"
 
 
+def clock_periods(path):
+    """Clock name to period in ps, from an SDC that sign-off wrote in ns."""
+    found = {}
+    for line in open(needed(path)):
+        match = re.match(r"create_clock -name (\S+) -period (\S+)", line)
+        if match:
+            found[match.group(1)] = float(match.group(2)) * 1000
+    return found
+
+
+def same_extraction(first, second):
+    """Two SPEF files that differ at most in their *DATE line, which every extraction stamps."""
+    with open(first, "rb") as one, open(second, "rb") as other:
+        for left, right in itertools.zip_longest(one, other):
+            if left != right and not (left and right and left.startswith(b"*DATE") and right.startswith(b"*DATE")):
+                return False
+    return True
+
+
+def grade(options):
+    run = Run(options.signoff)
+    level_run = Run(options.level)
+    out = Level(options.out, options.name, "grade")
+    name, mode = options.name, options.mode
+
+    # the layout and the views that the grade's run judged
+    signed(options.layout, [run])
+    for path in options.judged:
+        signed(path, [run])
+
+    # constraints, which must be the level's own, read at the grade's period
+    key = os.path.relpath(os.path.realpath(options.sdc), options.root)
+    read_bytes(options.sdc, [run, level_run], key)
+    clock, _, period = options.clock.partition("=")
+    for corner in CORNERS:
+        effective = os.path.join(run.folder, "timing", mode, corner, "effective.sdc")
+        found = clock_periods(effective)
+        if clock not in found:
+            raise HandoffError(f"{effective} creates no clock {clock}")
+        if abs(found[clock] - float(period)) > 0.01:
+            raise HandoffError(f"{effective} times {clock} at {found[clock]:g} ps, not at the grade's {period} ps")
+        out.put(effective, f"{name}/sdc/{name}_{mode}_{corner}.sdc",
+                f"{run.label()}, timing/{mode}/{corner}/effective.sdc ({key} with {clock} at {period} ps)")
+
+    # The views of the grade are written from its run's parasitics. The level
+    # ships the level run's, which must be the same extraction.
+    for corner in CORNERS:
+        grade_spef = needed(os.path.join(run.folder, "parasitics", f"{corner}.spef"))
+        if not same_extraction(grade_spef, needed(os.path.join(level_run.folder, "parasitics", f"{corner}.spef"))):
+            raise HandoffError(f"{grade_spef} differs from the parasitics of {level_run.folder}")
+
+    # the grade's reports
+    reports = f"reports/{run.name}"
+    out.put(os.path.join(run.folder, "report.json"), f"{reports}/report.json", run.label())
+    for corner in CORNERS:
+        for report in ("setup.rpt", "hold.rpt"):
+            relative = os.path.join("timing", mode, corner, report)
+            out.put(os.path.join(run.folder, relative), f"{reports}/{relative}", run.label())
+    summary = os.path.join(options.out, reports, "signoff.txt")
+    with open(summary, "w") as stream:
+        stream.write(summary_text(run))
+    out.lines.append((f"{reports}/signoff.txt", f"{run.label()}, its verdict and the items of its timing, ir and power checks"))
+    out.write()
+
+
 def views(options):
     out = Level(options.out, options.name, "views")
     name = options.name
@@ -215,6 +283,32 @@ def views(options):
             corner, _, path = pair.partition("=")
             out.put(path, f"{name}/{name}_{corner}.{kind}", origin)
     out.write()
+
+
+def view_lines(files, runs, options):
+    """The timing views of each level by mode and corner, and the runs that judged the grade's mode."""
+    modes = {}
+    for file in files:
+        level, _, base = file.partition("/")
+        if "/" in base or not base.startswith(f"{level}_") or not base.endswith(".lib"):
+            continue
+        mode, _, corner = base[len(level) + 1:-len(".lib")].rpartition("_")
+        modes.setdefault(level, {}).setdefault(mode or "func", []).append(corner)
+    lines = []
+    for level, found in sorted(modes.items(), reverse=True):
+        text = ", ".join(f"{mode} at {' '.join(sorted(corners, key=CORNERS.index))}" for mode, corners in found.items())
+        lines.append(f"timing views of {level}: {text}")
+    if options.grade_mode:
+        clock, _, period = options.grade_clock.partition("=")
+        judged = [run.name for run in runs if f"setup_slack_{options.grade_mode}_SS_ns" in run.report.get("figures", {})]
+        if not judged:
+            raise HandoffError(f"no sign-off run judged mode {options.grade_mode}")
+        missing = [level for level, found in modes.items() if options.grade_mode not in found]
+        if missing:
+            raise HandoffError(f"{', '.join(missing)} has no {options.grade_mode} view")
+        lines.append(f"{options.grade_mode} is the {1e6 / float(period):.0f} MHz grade, {clock} at {period} ps, "
+                     f"judged by sign-off {' and '.join(judged)}")
+    return lines
 
 
 def manifest(options):
@@ -243,6 +337,8 @@ def manifest(options):
         out.write(f"commit {commit} ({tree})\n")
         for run in runs:
             out.write(f"{run.label()}: {run.verdict}, in {run.folder}\n")
+        for line in view_lines(files, runs, options):
+            out.write(f"{line}\n")
         for line in status:
             out.write(f"tree: {line}\n")
         out.write("\nsha256\tfile\tsource\n")
@@ -269,6 +365,18 @@ def main():
     step.add_argument("--upf", required=True)
     step.add_argument("--bumps")
 
+    step = steps.add_parser("grade", help="a speed grade's constraints and reports, from its own sign-off run")
+    step.add_argument("--out", required=True)
+    step.add_argument("--root", default=".")
+    step.add_argument("--name", required=True)
+    step.add_argument("--signoff", required=True, help="the grade's sign-off folder")
+    step.add_argument("--level", required=True, help="the level's sign-off folder, whose constraints the grade shares")
+    step.add_argument("--layout", required=True, help="routed DEF that the grade's run judged")
+    step.add_argument("--judged", nargs="*", default=[], help="other files that the grade's run must have judged")
+    step.add_argument("--mode", required=True)
+    step.add_argument("--sdc", required=True, help="the mode's SDC")
+    step.add_argument("--clock", required=True, help="CLOCK=PS, the grade's period")
+
     step = steps.add_parser("views", help="views written for the hand-off")
     step.add_argument("--out", required=True)
     step.add_argument("--name", required=True)
@@ -282,9 +390,11 @@ def main():
     step = steps.add_parser("manifest", help="the checksum list, with the commit and the runs")
     step.add_argument("--out", required=True)
     step.add_argument("--signoff", nargs="+", required=True)
+    step.add_argument("--grade-mode", help="the speed grade's mode")
+    step.add_argument("--grade-clock", help="CLOCK=PS of the grade")
 
     options = parser.parse_args()
-    {"level": level, "views": views, "manifest": manifest}[options.step](options)
+    {"level": level, "grade": grade, "views": views, "manifest": manifest}[options.step](options)
     return 0
 
 

@@ -26,6 +26,9 @@ Hand-off
    * - timing, shift mode
      - ``ssc_top_shift_SS.lib``, ``ssc_top_shift_FF.lib``, with ``ssc_top_shift_<corner>.budgets.tsv``
      - ``ssc_bank_shift_SS.lib``, ``ssc_bank_shift_FF.lib``, with ``ssc_bank_shift_<corner>.budgets.tsv``
+   * - timing, 900 MHz grade (``func_900``)
+     - ``ssc_top_func_900_SS.lib``, ``ssc_top_func_900_FF.lib``, with ``ssc_top_func_900_<corner>.budgets.tsv``
+     - ``ssc_bank_func_900_SS.lib``, ``ssc_bank_func_900_FF.lib``, with ``ssc_bank_func_900_<corner>.budgets.tsv``
    * - netlist
      - ``ssc_top.v``, and ``ssc_top.pg.v`` with supply pins
      - ``ssc_bank.v``, ``ssc_bank.pg.v``
@@ -33,7 +36,7 @@ Hand-off
      - ``ssc_top.spef``
      - ``ssc_bank.spef``
    * - constraints
-     - ``ssc_top_func.sdc``, ``ssc_top_shift.sdc``, and ``sdc/ssc_top_<mode>_<corner>.sdc``
+     - ``ssc_top_func.sdc``, ``ssc_top_shift.sdc``, and ``sdc/ssc_top_<mode>_<corner>.sdc`` for ``func``, ``func_900`` and ``shift``
      - the same for ``ssc_bank``
    * - power intent
      - ``ssc_top.upf``
@@ -50,6 +53,12 @@ The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Sign-
 Each timing view of the top is written in a session of its own from sign-off's parasitics and the SDC that sign-off read, without a port driver and with ``scan_mode`` free (Known limits). The session then holds ``scan_mode`` low again, sets sign-off's driver on every input and records its figures and the arrivals at the reference registers of the port budgets in ``ssc_top_<corner>.budgets.tsv``. The reference registers are the ones that sign-off picked at each corner, as ``sdc/`` names them. The bank's views are those that the top's sign-off read.
 
 ``make check-views`` reads the views back from the hand-off. It compares the ports, directions, layers and clock pins of each abstract and timing view with the routed layout. It times a core netlist that holds the top alone, through the top's abstract and views, and holds the worst setup and hold of the port paths at each corner within 8 ps of sign-off's. On the release builds (runs 13 and 14) it passes for both levels: the top's port paths read between 0.92 ps worse and 0.44 ps better through its views than in sign-off at every corner. It also times the top's netlist with the banks' abstract and views and holds the result against the flat timing of both netlists. ``make check-views-bad`` shows that the check fails on a view with a port missing and on swapped corners.
+
+Release 2.0 lays both levels out anew at the 900 MHz grade, inside release 1.2's outline, with its pins, their shapes, layers and order, and the same bump view, rails and macros. For the integrator:
+
+* Every netlist, parasitic file, timing view and GDS is new, and test patterns of earlier releases do not apply. The function at the pins is release 1.2's.
+* The hand-off adds ``func_900`` views at SS and FF for both levels, written as the shift views are, from the grade's sign-off runs (``reports/ssc_*_900``), and ``make check-views`` reads them back against sign-off's ``func_900`` figures within the tolerance of each level's functional read-back. The ``func_900`` SDC is the functional SDC with ``CLK_PERIOD`` set to 1111; ``sdc/`` holds it as sign-off's timer held it at each corner.
+* The banks' power and drop at 800 MHz are as in release 1.2 within 0.1%; at 900 MHz they come from the project's own run (the specification, Static IR drop).
 
 Release 1.2 keeps release 1.1's layouts, netlists, pins, abstracts and functional views, and its final DEF and GDS of both levels carry release 1.1's digests (``make layouts-check``). For the integrator:
 

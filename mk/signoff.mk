@@ -81,6 +81,13 @@ HANDOFF_BANK_VIEWS ?= build/ssc_bank/views
 HANDOFF_BANK_SHIFT_VIEWS ?= $(HANDOFF_TOP_VIEWS)/ssc_bank
 HANDOFF_GATHER := python3 checks/handoff_gather.py
 
+# The 900 MHz grade's constraints and views come from the grade's own runs,
+# which judge the same layouts and constraints with clk at CLK_PERIOD, and
+# which must have passed as well.
+HANDOFF_TOP_900_SIGNOFF ?= $(SIGNOFF_LOGS)/ssc_top_900
+HANDOFF_BANK_900_SIGNOFF ?= $(SIGNOFF_LOGS)/ssc_bank_900
+HANDOFF_BANK_900_VIEWS ?= $(HANDOFF_TOP_VIEWS)/ssc_bank_900
+
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_TOP_VIEWS)
 	$(HANDOFF_GATHER) level --out $(HANDOFF) --name ssc_bank --signoff $(HANDOFF_BANK_SIGNOFF) \
@@ -98,6 +105,20 @@ handoff:
 	  --liberty shift_SS=$(HANDOFF_BANK_SHIFT_VIEWS)/ssc_bank_shift_slow.lib shift_FF=$(HANDOFF_BANK_SHIFT_VIEWS)/ssc_bank_shift_fast.lib \
 	  --budgets shift_SS=$(HANDOFF_BANK_SHIFT_VIEWS)/ssc_bank_shift_slow.budgets.tsv \
 	  shift_FF=$(HANDOFF_BANK_SHIFT_VIEWS)/ssc_bank_shift_fast.budgets.tsv
+	$(HANDOFF_GATHER) grade --out $(HANDOFF) --name ssc_bank --signoff $(HANDOFF_BANK_900_SIGNOFF) \
+	  --level $(HANDOFF_BANK_SIGNOFF) --layout $(HANDOFF_BANK_LAYOUT).def --mode func_900 \
+	  --sdc constraints/ssc_bank_func.sdc --clock clk=$(BANK_900_PERIOD)
+	$(MAKE) --no-print-directory bank-900-views BANK_FINAL=$(HANDOFF_BANK_LAYOUT) BANK_900_VIEWS=$(HANDOFF_BANK_900_VIEWS) \
+	  BANK_900_SDC=$(HANDOFF)/ssc_bank/ssc_bank_func.sdc BANK_900_SPEF_SLOW=$(HANDOFF_BANK_900_SIGNOFF)/parasitics/SS.spef \
+	  BANK_900_SPEF_FAST=$(HANDOFF_BANK_900_SIGNOFF)/parasitics/FF.spef \
+	  BANK_900_REFERENCE_SLOW=$(HANDOFF)/ssc_bank/sdc/ssc_bank_func_900_SS.sdc \
+	  BANK_900_REFERENCE_FAST=$(HANDOFF)/ssc_bank/sdc/ssc_bank_func_900_FF.sdc
+	$(HANDOFF_GATHER) views --out $(HANDOFF) --name ssc_bank --signoff $(HANDOFF_BANK_900_SIGNOFF) \
+	  --layout $(HANDOFF_BANK_LAYOUT).def --parasitics $(HANDOFF_BANK_900_SIGNOFF)/parasitics \
+	  --liberty func_900_SS=$(HANDOFF_BANK_900_VIEWS)/ssc_bank_func_900_slow.lib \
+	  func_900_FF=$(HANDOFF_BANK_900_VIEWS)/ssc_bank_func_900_fast.lib \
+	  --budgets func_900_SS=$(HANDOFF_BANK_900_VIEWS)/ssc_bank_func_900_slow.budgets.tsv \
+	  func_900_FF=$(HANDOFF_BANK_900_VIEWS)/ssc_bank_func_900_fast.budgets.tsv
 	$(HANDOFF_GATHER) level --out $(HANDOFF) --name ssc_top --signoff $(HANDOFF_TOP_SIGNOFF) \
 	  --layout $(HANDOFF_TOP_LAYOUT).def --gds $(HANDOFF_TOP_LAYOUT).gds \
 	  --sdc func=constraints/ssc_top_func.sdc shift=constraints/ssc_top_shift.sdc --upf power/ssc_top.upf --bumps $(TOP_BUMPS)
@@ -116,5 +137,21 @@ handoff:
 	  shift_FF=$(HANDOFF_TOP_VIEWS)/ssc_top_shift_fast.lib --budgets SS=$(HANDOFF_TOP_VIEWS)/ssc_top_slow.budgets.tsv \
 	  TT=$(HANDOFF_TOP_VIEWS)/ssc_top_typical.budgets.tsv FF=$(HANDOFF_TOP_VIEWS)/ssc_top_fast.budgets.tsv \
 	  shift_SS=$(HANDOFF_TOP_VIEWS)/ssc_top_shift_slow.budgets.tsv shift_FF=$(HANDOFF_TOP_VIEWS)/ssc_top_shift_fast.budgets.tsv
-	$(HANDOFF_GATHER) manifest --out $(HANDOFF) --signoff $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_BANK_SIGNOFF)
+	$(HANDOFF_GATHER) grade --out $(HANDOFF) --name ssc_top --signoff $(HANDOFF_TOP_900_SIGNOFF) \
+	  --level $(HANDOFF_TOP_SIGNOFF) --layout $(HANDOFF_TOP_LAYOUT).def --mode func_900 \
+	  --sdc constraints/ssc_top_func.sdc --clock clk=$(TOP_VIEW_900_PERIOD) \
+	  --judged $(HANDOFF)/ssc_bank/ssc_bank.lef $(HANDOFF)/ssc_bank/ssc_bank_SS.lib $(HANDOFF)/ssc_bank/ssc_bank_FF.lib
+	$(MAKE) --no-print-directory top-900-views TOP_VIEWS=$(HANDOFF_TOP_VIEWS) TOP_VIEW_DB=$(HANDOFF_TOP_LAYOUT).odb \
+	  TOP_VIEW_SDC=$(HANDOFF)/ssc_top/ssc_top_func.sdc TOP_VIEW_900_SPEF_SLOW=$(HANDOFF_TOP_900_SIGNOFF)/parasitics/SS.spef \
+	  TOP_VIEW_900_SPEF_FAST=$(HANDOFF_TOP_900_SIGNOFF)/parasitics/FF.spef \
+	  TOP_BANK_LIB_SLOW=$(HANDOFF)/ssc_bank/ssc_bank_SS.lib TOP_BANK_LIB_FAST=$(HANDOFF)/ssc_bank/ssc_bank_FF.lib \
+	  TOP_VIEW_900_REFERENCE_SLOW=$(HANDOFF)/ssc_top/sdc/ssc_top_func_900_SS.sdc \
+	  TOP_VIEW_900_REFERENCE_FAST=$(HANDOFF)/ssc_top/sdc/ssc_top_func_900_FF.sdc
+	$(HANDOFF_GATHER) views --out $(HANDOFF) --name ssc_top --signoff $(HANDOFF_TOP_900_SIGNOFF) \
+	  --layout $(HANDOFF_TOP_LAYOUT).def --parasitics $(HANDOFF_TOP_900_SIGNOFF)/parasitics \
+	  --liberty func_900_SS=$(HANDOFF_TOP_VIEWS)/ssc_top_func_900_slow.lib func_900_FF=$(HANDOFF_TOP_VIEWS)/ssc_top_func_900_fast.lib \
+	  --budgets func_900_SS=$(HANDOFF_TOP_VIEWS)/ssc_top_func_900_slow.budgets.tsv \
+	  func_900_FF=$(HANDOFF_TOP_VIEWS)/ssc_top_func_900_fast.budgets.tsv
+	$(HANDOFF_GATHER) manifest --out $(HANDOFF) --signoff $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_BANK_SIGNOFF) \
+	  $(HANDOFF_TOP_900_SIGNOFF) $(HANDOFF_BANK_900_SIGNOFF) --grade-mode func_900 --grade-clock clk=$(TOP_VIEW_900_PERIOD)
 	@sed -n '1,/^$$/p' $(HANDOFF)/MANIFEST

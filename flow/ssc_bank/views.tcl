@@ -117,6 +117,19 @@ if {[info exists ::env(VIEW_REFERENCE_SDC)] && $::env(VIEW_REFERENCE_SDC) ne ""}
   set_driving_cell -lib_cell $driver_cell -pin $driver_pin [all_inputs]
   set_cmd_units -time ps
 
+  # The SDC reads the period from CLK_PERIOD in the environment and falls back
+  # to 1250 ps without a word, so every clock is held to the period that
+  # sign-off's constraints give it (in ns).
+  set constraints [open $::env(VIEW_REFERENCE_SDC)]
+  set reference_text [read $constraints]
+  close $constraints
+  foreach {-> clock period} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+)} $reference_text] {
+    set session_period [sta::time_sta_ui [[get_clocks $clock] period]]
+    if {abs($session_period - $period * 1000) > 0.01} {
+      error "views: $clock has a period of $session_period ps here and [expr {$period * 1000}] ps in $::env(VIEW_REFERENCE_SDC)"
+    }
+  }
+
   set table [open $out/$name.budgets.tsv w]
   foreach {check side} {setup max hold min} {
     puts $table [join [list worst $check [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]] \t]
@@ -126,9 +139,8 @@ if {[info exists ::env(VIEW_REFERENCE_SDC)] && $::env(VIEW_REFERENCE_SDC) ne ""}
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
     }
   }
-  set constraints [open $::env(VIEW_REFERENCE_SDC)]
   set seen {}
-  foreach line [split [read $constraints] \n] {
+  foreach line [split $reference_text \n] {
     if {![regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} continue
     if {[dict exists $seen $clock]} continue
     dict set seen $clock $pin
@@ -136,7 +148,6 @@ if {[info exists ::env(VIEW_REFERENCE_SDC)] && $::env(VIEW_REFERENCE_SDC) ne ""}
     puts $table [join [list reference $clock $pin [format %.2f [get_property $reference arrival_min_rise]] \
       [format %.2f [get_property $reference arrival_max_rise]]] \t]
   }
-  close $constraints
   close $table
   if {![dict size $seen]} {
     error "views: $::env(VIEW_REFERENCE_SDC) names no register that the port budgets count from"

@@ -184,14 +184,14 @@ TOP_VIEW_FREE_FUNC := scan_mode
 TOP_VIEW_FREE_SHIFT :=
 
 # top_view MODE CORNER KIT_LIBERTY BANK_LIBERTY SPEF REFERENCE_SDC
-top_view = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBERTY='$(3) $(KIT_LIB)/fakeram_256x64.lib $(4)' VIEW_DB=$(TOP_VIEW_DB) \
+top_view = $(if $(filter func_900,$(1)),CLK_PERIOD=$(TOP_VIEW_900_PERIOD)) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBERTY='$(3) $(KIT_LIB)/fakeram_256x64.lib $(4)' VIEW_DB=$(TOP_VIEW_DB) \
   VIEW_SDC=$(if $(filter shift,$(1)),$(TOP_VIEW_SHIFT_SDC),$(TOP_VIEW_SDC)) \
   VIEW_FREE='$(if $(filter shift,$(1)),$(TOP_VIEW_FREE_SHIFT),$(TOP_VIEW_FREE_FUNC))' \
   VIEW_SPEF=$(5) VIEW_DIR=$(TOP_VIEWS) VIEW_DRIVER=$(TOP_VIEW_DRIVER) VIEW_REFERENCE_SDC=$(6) \
   $(PNR_EXE) -threads $(NUM_CORES) -exit flow/ssc_top/views.tcl > $(TOP_VIEWS)/$(1)_$(2).log 2>&1 \
   || { tail -20 $(TOP_VIEWS)/$(1)_$(2).log; exit 1; }
 
-.PHONY: top-handoff
+.PHONY: top-handoff top-900-views
 top-handoff:
 	@test -f $(TOP_VIEW_DB) || { echo "top: no routed design $(TOP_VIEW_DB); run make top-frozen or top-route first"; exit 1; }
 	@for file in $(TOP_VIEW_SDC) $(TOP_VIEW_SHIFT_SDC) $(TOP_VIEW_SPEF_SLOW) $(TOP_VIEW_SPEF_TYPICAL) $(TOP_VIEW_SPEF_FAST) \
@@ -206,3 +206,27 @@ top-handoff:
 	$(call top_view,shift,fast,$(KIT_FF_LIBERTY),$(TOP_BANK_LIB_FAST),$(TOP_VIEW_SPEF_FAST),$(TOP_VIEW_REFERENCE_SHIFT_FAST))
 	@grep -H "^worst\|^port" $(TOP_VIEWS)/ssc_top_*.budgets.tsv
 	@ls $(TOP_VIEWS)/ssc_top.lef $(TOP_VIEWS)/ssc_top_*.lib
+
+# 900 MHz grade views
+# They are written as the shift views are, at SS and FF, from the functional
+# SDC at the period that sign-off's func_900 mode passes in as CLK_PERIOD,
+# with scan_mode free as in the func views and the banks' functional views.
+# The hand-off gives the grade's parasitics and the constraints of each corner
+# (TOP_VIEW_900_*).
+TOP_VIEW_900_PERIOD := $(shell sed -n 's/^vars = { CLK_PERIOD = "\([0-9]*\)" }/\1/p' signoff/ssc_top_900.toml)
+TOP_VIEW_900_SPEF_SLOW ?= $(TOP_FINAL).spef
+TOP_VIEW_900_SPEF_FAST ?= $(TOP_FINAL).spef
+TOP_VIEW_900_REFERENCE_SLOW ?=
+TOP_VIEW_900_REFERENCE_FAST ?=
+
+top-900-views:
+	@test -n "$(TOP_VIEW_900_PERIOD)" || { echo "top: signoff/ssc_top_900.toml gives no CLK_PERIOD"; exit 1; }
+	@test -f $(TOP_VIEW_DB) || { echo "top: no routed design $(TOP_VIEW_DB); run make top-frozen or top-route first"; exit 1; }
+	@for file in $(TOP_VIEW_SDC) $(TOP_VIEW_900_SPEF_SLOW) $(TOP_VIEW_900_SPEF_FAST) $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST); do \
+	  test -s $$file || { echo "top: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(TOP_VIEWS)
+	$(call top_view,func_900,slow,$(KIT_SS_LIBERTY),$(TOP_BANK_LIB_SLOW),$(TOP_VIEW_900_SPEF_SLOW),$(TOP_VIEW_900_REFERENCE_SLOW))
+	$(call top_view,func_900,fast,$(KIT_FF_LIBERTY),$(TOP_BANK_LIB_FAST),$(TOP_VIEW_900_SPEF_FAST),$(TOP_VIEW_900_REFERENCE_FAST))
+	@grep -H "^worst\|^port" $(TOP_VIEWS)/ssc_top_func_900_*.budgets.tsv
+	@ls $(TOP_VIEWS)/ssc_top_func_900_*.lib

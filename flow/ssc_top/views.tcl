@@ -97,8 +97,23 @@ if {[info exists ::env(VIEW_REFERENCE_SDC)] && $::env(VIEW_REFERENCE_SDC) ne ""}
   set references $::env(VIEW_REFERENCE_SDC)
 }
 set constraints [open $references]
+set reference_text [read $constraints]
+close $constraints
+
+# The SDC reads the period from CLK_PERIOD in the environment and falls back
+# to 1250 ps without a word, so every clock is held to the period that
+# sign-off's constraints give it (in ns).
+if {$references ne "$out/$name.session.sdc"} {
+  foreach {-> clock period} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+)} $reference_text] {
+    set session_period [sta::time_sta_ui [[get_clocks $clock] period]]
+    if {abs($session_period - $period * 1000) > 0.01} {
+      error "views: $clock has a period of $session_period ps here and [expr {$period * 1000}] ps in $references"
+    }
+  }
+}
+
 set seen {}
-foreach line [split [read $constraints] \n] {
+foreach line [split $reference_text \n] {
   if {![regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} continue
   if {[dict exists $seen $clock]} continue
   dict set seen $clock $pin
@@ -106,7 +121,6 @@ foreach line [split [read $constraints] \n] {
   puts $table [join [list reference $clock $pin [format %.2f [get_property $reference arrival_min_rise]] \
     [format %.2f [get_property $reference arrival_max_rise]]] \t]
 }
-close $constraints
 close $table
 
 # abstract, once
