@@ -27,7 +27,7 @@ EXIT_BUMP_ROWS := 20 60 100
 # Sign-off analyses the drop at the SS corner, whose supply is 0.63 V.
 EXIT_SUPPLY_V := 0.63
 
-.PHONY: exit exit-ir exit-ir-bad exit-lvs exit-lvs-bad exit-power exit-power-bad exit-bumps exit-bumps-bad \
+.PHONY: exit exit-ir exit-ir-bad exit-ir-900 exit-ir-900-bad exit-ir-900-compare exit-lvs exit-lvs-bad exit-power exit-power-bad exit-bumps exit-bumps-bad \
   check-four-state check-four-state-bad
 
 # The project's checks run on the same layouts, with their outputs kept apart
@@ -43,12 +43,12 @@ exit_row = printf '%s\t%s\t%s\t%s\n' "$(2)" "$(3)" "$(4)" "$$( [ $(5) ] && echo 
 exit:
 	@mkdir -p $(EXIT_ROWS)
 	@rm -f $(EXIT_ROWS)/*.tsv
-	@for criterion in ir lvs power bumps; do \
+	@for criterion in ir ir-900 lvs power bumps; do \
 	  echo "== exit-$$criterion"; \
 	  $(MAKE) --no-print-directory exit-$$criterion || echo "exit: exit-$$criterion failed"; \
 	done
 	@echo "== exit"
-	@python3 -B checks/exit_table.py --rows $(EXIT_ROWS) --criteria ir lvs power bumps \
+	@python3 -B checks/exit_table.py --rows $(EXIT_ROWS) --criteria ir ir-900 lvs power bumps \
 	  --runs $(EXIT_BANK_SIGNOFF) $(EXIT_TOP_SIGNOFF)
 
 # static drop at the limit's load
@@ -81,6 +81,182 @@ exit-ir-bad:
 	  if [ $$status -ne 0 ] && grep -q "^exit-ir: FAIL, cannot run" $(EXIT_DIR)/ir_bad/missing.log; then \
 	    echo "exit-ir-bad: PASS, a missing report fails ($$(sed -n 's/^exit-ir: //p' $(EXIT_DIR)/ir_bad/missing.log))"; \
 	  else echo "exit-ir-bad: FAIL, a missing report did not fail"; exit 1; fi
+
+# static drop at the 900 MHz grade
+# Sign-off measures power and drop at 800 MHz alone, so the grade has runs of
+# its own: the bench on the final netlists at the grade's period, the power of
+# each level over the bench's peak window, and each level's grid at that load.
+# The same runs at 800 MHz are held to sign-off's own figures on the same
+# layouts.
+EXIT_BANK_SPEF ?= $(BANK_FINAL).spef
+EXIT_TOP_SPEF ?= $(TOP_FINAL).spef
+EXIT_BANK_LIB ?= $(TOP_BANK_LIB_SLOW)
+GRADE_DIR ?= $(EXIT_DIR)/grade
+GRADE_PERIOD_900 := 1.111
+GRADE_PERIOD_800 := 1.25
+GRADE_SRAM_900 := fakeram_256x64=2.25 fakeram7_64x28=0.5625
+GRADE_SRAM_800 := fakeram_256x64=2.0 fakeram7_64x28=0.5
+GRADE_COMPARE_TOLERANCE := 5
+
+# The bench runs hclk at 2 x 1.0056 times the clk period. At 1.111 ns that is
+# 2.234 ns, faster than the 2.5 ns of the AHB port, so the top's figure at the
+# grade is an overestimate.
+grade_hclk = $(shell awk 'BEGIN { printf "%.4f", 2 * 1.0056 * $(1) }')
+
+# shares of the 3 % at 1.25 times the peak, derived in the specification
+GRADE_BANK_SHARE := 0.79
+GRADE_TOP_SHARE := 2.21
+
+# The M9 straps under the bumps are 1.5 um wide, and each source is a square
+# of the strap's width on it.
+GRADE_SOURCE_SIZE := 1.5
+
+GRADE_BANK_LEFS = $(BANK_LEFS)
+GRADE_TOP_LEFS = $(filter-out $(TOP_BANK_LEF),$(TOP_LEFS)) $(EXIT_BANK_LEF)
+GRADE_LIBERTY = $(KIT_SS_LIBERTY) $(BANK_MACRO_LIBERTY)
+GRADE_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+GRADE_STA := sta
+
+.PRECIOUS: $(GRADE_DIR)/%/files.f $(GRADE_DIR)/%/window.vcd $(GRADE_DIR)/%/power/bank.log $(GRADE_DIR)/%/power/top.log \
+  $(GRADE_DIR)/%/load/banks.log $(GRADE_DIR)/%/load/top.tsv $(GRADE_DIR)/%/ir/banks.done $(GRADE_DIR)/%/ir/top/VSS.voltage.csv
+
+$(GRADE_DIR)/%/files.f: $(EXIT_BANK_NETLIST) $(EXIT_TOP_NETLIST) $(CHECKS_CELLS) checks/grade_dump.sv
+	@mkdir -p $(@D)
+	@{ echo "-I tb"; echo $(CHECKS_CELLS); printf '%s\n' $(CHECKS_MODELS) rtl/ssc_pkg.sv $(EXIT_BANK_NETLIST) \
+	  $(EXIT_TOP_NETLIST) tb/ssc_ref_model.sv tb/ssc_tb.sv checks/grade_dump.sv; } > $@
+
+# the bench on the final netlists, kept over its peak window
+$(GRADE_DIR)/%/window.vcd: $(GRADE_DIR)/%/files.f checks/grade_window.py
+	@rm -f $@ $(@D)/run.vcd
+	@$(SIM) ssc_tb $< $(@D)/sim.log +$(EXIT_WORKLOAD) +period_ns=$(GRADE_PERIOD_$*) +grade_vcd=$(@D)/run.vcd; \
+	  echo "bench at $(GRADE_PERIOD_$*) ns: exit $$?, $$(tail -n 1 $(@D)/sim.log)"
+	@python3 -B checks/grade_window.py $(@D)/sim.log $(@D)/run.vcd $@.new
+	@mv $@.new $@
+	@rm -f $(@D)/run.vcd
+
+# power of each instance, the banks each under its own scope
+$(GRADE_DIR)/%/power/bank.log: $(GRADE_DIR)/%/window.vcd $(EXIT_BANK_NETLIST) $(EXIT_BANK_SPEF) checks/grade_power.tcl
+	@mkdir -p $(@D)
+	@GRADE_LIBERTY='$(GRADE_LIBERTY)' GRADE_NETLIST=$(EXIT_BANK_NETLIST) GRADE_DESIGN=ssc_bank \
+	  GRADE_SPEF=$(EXIT_BANK_SPEF) GRADE_VCD=$< GRADE_CLOCKS='clk $(GRADE_PERIOD_$*)' \
+	  GRADE_SCOPES='$(foreach bank,$(CROSS_BANKS),ssc_tb/dut/$(bank) $(@D)/$(bank).tsv)' \
+	  $(GRADE_STA) -no_splash -exit checks/grade_power.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "^grade-power: " $@
+
+$(GRADE_DIR)/%/power/top.log: $(GRADE_DIR)/%/window.vcd $(EXIT_TOP_NETLIST) $(EXIT_TOP_SPEF) $(EXIT_BANK_LIB) checks/grade_power.tcl
+	@mkdir -p $(@D)
+	@GRADE_LIBERTY='$(GRADE_LIBERTY) $(EXIT_BANK_LIB)' GRADE_NETLIST=$(EXIT_TOP_NETLIST) GRADE_DESIGN=ssc_top \
+	  GRADE_SPEF=$(EXIT_TOP_SPEF) GRADE_VCD=$< \
+	  GRADE_CLOCKS='clk $(GRADE_PERIOD_$*) hclk $(call grade_hclk,$(GRADE_PERIOD_$*))' \
+	  GRADE_SCOPES='ssc_tb/dut $(@D)/top.tsv' \
+	  $(GRADE_STA) -no_splash -exit checks/grade_power.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "^grade-power: " $@
+
+# load of each level, the SRAMs with their estimates and each bank with its own run
+GRADE_LOAD = python3 -B checks/grade_ir.py load --estimate $(GRADE_SRAM_$(1))
+
+$(GRADE_DIR)/%/load/banks.log: $(GRADE_DIR)/%/power/bank.log checks/grade_ir.py
+	@mkdir -p $(@D)
+	@for bank in $(CROSS_BANKS); do \
+	  $(call GRADE_LOAD,$*) --power $(<D)/$$bank.tsv --log $< --scope ssc_tb/dut/$$bank --out $(@D)/$$bank.tsv || exit 1; \
+	done > $@.new
+	@mv $@.new $@
+	@cat $@
+
+$(GRADE_DIR)/%/load/top.tsv: $(GRADE_DIR)/%/power/top.log $(GRADE_DIR)/%/load/banks.log
+	@$(call GRADE_LOAD,$*) --power $(<D)/top.tsv --log $< --scope ssc_tb/dut \
+	  --block $(foreach bank,$(CROSS_BANKS),$(bank)=$(<D)/$(bank).tsv) --out $@
+
+$(GRADE_DIR)/sources/VDD.vsrc: $(EXIT_BUMP_SOURCES) $(EXIT_BUMPS) checks/grade_ir.py
+	@python3 -B checks/grade_ir.py sources --sources $(EXIT_BUMP_SOURCES) --bumps $(EXIT_BUMPS) --nets VDD VDD_SC VSS \
+	  --size $(GRADE_SOURCE_SIZE) --supply $(EXIT_SUPPLY_V) --out $(@D)
+
+# each level's grid: the banks from their M6 pins, the top from its bumps
+GRADE_IR_BANK = GRADE_LEFS='$(GRADE_BANK_LEFS)' GRADE_DEF=$(EXIT_BANK_DEF) GRADE_RC=$(GRADE_RC) \
+  GRADE_SUPPLY=$(EXIT_SUPPLY_V) GRADE_NETS='VDD_SC VSS' GRADE_LOAD=$(1) GRADE_OUT=$(2) \
+  $(OPENROAD) -threads 1 checks/grade_ir.tcl > $(2)/ir.log 2>&1 || { tail -5 $(2)/ir.log; exit 1; }
+GRADE_IR_TOP = GRADE_LEFS='$(GRADE_TOP_LEFS)' GRADE_DEF=$(EXIT_TOP_DEF) GRADE_RC=$(GRADE_RC) \
+  GRADE_SUPPLY=$(EXIT_SUPPLY_V) GRADE_NETS='VDD VDD_SC VSS' GRADE_SOURCES=$(GRADE_DIR)/sources GRADE_LOAD=$(1) \
+  GRADE_OUT=$(2) $(OPENROAD) -threads 1 checks/grade_ir.tcl > $(2)/ir.log 2>&1 || { tail -5 $(2)/ir.log; exit 1; }
+
+# The banks run two at a time beside the top's own run.
+grade_ir_banks = for pair in "$(wordlist 1,2,$(CROSS_BANKS))" "$(wordlist 3,4,$(CROSS_BANKS))"; do \
+    for bank in $$pair; do mkdir -p $(1)/$$bank; ( $(call GRADE_IR_BANK,$(2)/$$bank.tsv,$(1)/$$bank) ) & done; \
+    wait; \
+  done; \
+  for bank in $(CROSS_BANKS); do test -s $(1)/$$bank/VSS.voltage.csv || { echo "no drop of $$bank in $(1)"; exit 1; }; done
+
+$(GRADE_DIR)/%/ir/banks.done: $(GRADE_DIR)/%/load/banks.log $(EXIT_BANK_DEF) checks/grade_ir.tcl
+	@rm -f $@
+	@$(call grade_ir_banks,$(@D),$(<D))
+	@touch $@
+
+$(GRADE_DIR)/%/ir/top/VSS.voltage.csv: $(GRADE_DIR)/%/load/top.tsv $(GRADE_DIR)/sources/VDD.vsrc $(EXIT_TOP_DEF) checks/grade_ir.tcl
+	@mkdir -p $(@D)
+	@rm -f $(@D)/*.voltage.csv
+	@$(call GRADE_IR_TOP,$<,$(@D))
+
+grade_results = $(GRADE_DIR)/$(1)/ir/banks.done $(GRADE_DIR)/$(1)/ir/top/VSS.voltage.csv
+
+GRADE_JUDGED = --banks $(CROSS_BANKS) --supply $(EXIT_SUPPLY_V) --bench-log $(GRADE_DIR)/$(1)/sim.log \
+  --bank-ir $(addprefix $(GRADE_DIR)/$(1)/ir/,$(CROSS_BANKS)) --top-ir $(GRADE_DIR)/$(1)/ir/top \
+  --bank-load $(foreach bank,$(CROSS_BANKS),$(GRADE_DIR)/$(1)/load/$(bank).tsv) --top-load $(GRADE_DIR)/$(1)/load/top.tsv \
+  --inputs $(EXIT_BANK_DEF) $(EXIT_BANK_NETLIST) $(EXIT_BANK_SPEF) $(EXIT_TOP_DEF) $(EXIT_TOP_NETLIST) $(EXIT_TOP_SPEF)
+GRADE_JUDGE = python3 -B checks/grade_ir.py judge --name exit-ir-900 --load-factor $(EXIT_IR_LOAD_FACTOR) \
+  --limit $(EXIT_IR_LIMIT_PCT) --bank-share $(GRADE_BANK_SHARE) --top-share $(GRADE_TOP_SHARE) \
+  --criterion 'static IR drop at 900 MHz$(EXIT_COMMA) $(EXIT_IR_LOAD_FACTOR) x peak$(EXIT_COMMA) worst rail'
+
+exit-ir-900:
+	@mkdir -p $(EXIT_ROWS) $(GRADE_DIR)
+	@rm -f $(EXIT_ROWS)/ir-900.tsv $(GRADE_DIR)/row.tsv
+	@$(MAKE) --no-print-directory -j 2 $(call grade_results,900) > $(GRADE_DIR)/900.log 2>&1; \
+	  status=$$?; grep -h "^bench\|^grade-" $(GRADE_DIR)/900.log; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "exit-ir-900: FAIL, cannot run: the runs at 1.111 ns stopped, see $(GRADE_DIR)/900.log"; \
+	    printf 'static IR drop at 900 MHz\tnone\t$(EXIT_IR_LIMIT_PCT) %%\tFAIL (cannot run)\n' > $(EXIT_ROWS)/ir-900.tsv; \
+	    exit 1; \
+	  fi
+	@$(GRADE_JUDGE) $(call GRADE_JUDGED,900) --row $(GRADE_DIR)/row.tsv; good=$$?; \
+	$(MAKE) --no-print-directory exit-ir-900-compare; compared=$$?; \
+	$(MAKE) --no-print-directory exit-ir-900-bad; bad=$$?; \
+	test -s $(GRADE_DIR)/row.tsv || { echo "exit-ir-900: FAIL, no result"; exit 1; }; \
+	cut -f1-3 $(GRADE_DIR)/row.tsv | tr '\n' '\t' > $(EXIT_ROWS)/ir-900.tsv; \
+	{ [ $$good -eq 0 -a $$compared -eq 0 -a $$bad -eq 0 ] && echo PASS || echo FAIL; } >> $(EXIT_ROWS)/ir-900.tsv; \
+	test $$good -eq 0 -a $$compared -eq 0 -a $$bad -eq 0
+
+# the same runs at 800 MHz beside sign-off's own
+exit-ir-900-compare:
+	@mkdir -p $(GRADE_DIR)
+	@$(MAKE) --no-print-directory -j 2 $(call grade_results,800) > $(GRADE_DIR)/800.log 2>&1 \
+	  || { grep -h "^bench\|^grade-" $(GRADE_DIR)/800.log; echo "exit-ir-900-compare: FAIL, cannot run: the runs at 1.25 ns stopped, see $(GRADE_DIR)/800.log"; exit 1; }
+	@python3 -B checks/grade_ir.py compare --name exit-ir-900-compare $(call GRADE_JUDGED,800) \
+	  --bank-signoff $(EXIT_BANK_SIGNOFF) --top-signoff $(EXIT_TOP_SIGNOFF) --bank-def $(EXIT_BANK_DEF) \
+	  --top-def $(EXIT_TOP_DEF) --tolerance $(GRADE_COMPARE_TOLERANCE)
+
+# The bad inputs are the grade's own loads 1.5 times over, through both grids
+# again, and a bank analysis with no voltage file.
+exit-ir-900-bad: $(call grade_results,900)
+	@mkdir -p $(GRADE_DIR)/raised/load $(GRADE_DIR)/raised/ir/top $(GRADE_DIR)/missing/u_bank2
+	@for load in $(CROSS_BANKS) top; do \
+	  python3 $(CHECKS_CASES)/load_raise.py $(GRADE_DIR)/900/load/$$load.tsv $(GRADE_DIR)/raised/load/$$load.tsv \
+	    --factor 1.5 || exit 1; \
+	done > $(GRADE_DIR)/raised/load.log 2>&1 || { cat $(GRADE_DIR)/raised/load.log; exit 1; }
+	@rm -f $(GRADE_DIR)/raised/ir/top/*.voltage.csv $(GRADE_DIR)/raised/ir/*/VSS.voltage.csv
+	@( $(call GRADE_IR_TOP,$(GRADE_DIR)/raised/load/top.tsv,$(GRADE_DIR)/raised/ir/top) ) & top=$$!; \
+	  ( $(call grade_ir_banks,$(GRADE_DIR)/raised/ir,$(GRADE_DIR)/raised/load) ); status=$$?; \
+	  wait $$top || status=1; \
+	  test $$status -eq 0 || echo "exit-ir-900-bad: the grids at the raised load stopped, see $(GRADE_DIR)/raised/ir"
+	@$(GRADE_JUDGE) $(subst $(GRADE_DIR)/900/load,$(GRADE_DIR)/raised/load,$(subst $(GRADE_DIR)/900/ir,$(GRADE_DIR)/raised/ir,$(call GRADE_JUDGED,900))) \
+	  > $(GRADE_DIR)/raised/judge.log 2>&1 || true
+	@checks/expect_failure.sh exit-ir-900 $(GRADE_DIR)/raised/judge.log
+	@$(GRADE_JUDGE) $(subst $(GRADE_DIR)/900/ir/u_bank2,$(GRADE_DIR)/missing/u_bank2,$(call GRADE_JUDGED,900)) \
+	  > $(GRADE_DIR)/missing/judge.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^exit-ir-900: FAIL, cannot run" $(GRADE_DIR)/missing/judge.log; then \
+	    echo "exit-ir-900-bad: PASS, a missing drop fails ($$(sed -n 's/^exit-ir-900: //p' $(GRADE_DIR)/missing/judge.log))"; \
+	  else echo "exit-ir-900-bad: FAIL, a missing drop did not fail"; exit 1; fi
 
 # supply LVS of the merged GDS
 EXIT_SIGNOFF_LVS = python3 -B checks/signoff_report.py --check lvs

@@ -401,6 +401,34 @@ Static IR drop
 
 The limit is 3% on each rail at 1.25 times the peak load. Static drop is linear in the load current, so this is 2.4% at peak. On ``VDD_SC`` the drops of the two levels add, and the limit is shared as 0.6% inside a bank, from its M6 pins, and 1.8% in the top, from the bumps to the bank pins. ``VDD`` is analysed at the top alone against the same 1.8%. The peak load is the sustained workload with both store ports writing first stores of a region to all four banks and both load ports busy. Each 256x64 macro counts 2.0 mW and each 64x28 macro 0.5 mW, so the macros of a bank draw 9 mW and those of the row 36 mW.
 
+The 900 MHz grade is held to the same limit, 3% on each rail at 1.25 times the grade's peak load, on the layouts that close both grades. Its peak load is the sustained workload with ``clk`` at 1.111 ns. The testbench then runs ``hclk`` at 2.234 ns, faster than the 2.5 ns of the AHB port, so the top's load and drop at the grade are overestimates. SRAM power scales with the clock, and each 256x64 macro counts 2.25 mW and each 64x28 macro 0.5625 mW.
+
+Sign-off measures power and drop at 800 MHz only, so the grade's figures come from the project's own runs. The testbench runs on the final netlists, the power of each level is taken at SS from its netlist, its parasitics and the activity of the peak window, and each level's grid is analysed at that load with sign-off's resistances and 0.63 V supply. A bank is fed from its M6 pins and the top from the M9 straps under its bumps. Each bank is loaded with the activity of its own instance. The same runs at 800 MHz give power within 0.7% and drops within 1.1% of sign-off's own on the same layouts.
+
+The 800 MHz split does not hold at the grade. The bank's ``VSS`` drop of release 1.2, 0.668% at 1.25 times the peak, grows with the clock to 0.752%, above the bank's 0.75%. The split of the grade is therefore taken from the drops measured on the release 2.0 layouts at 900 MHz.
+
+.. list-table:: Drops at 900 MHz, 1.25 times the peak load (run 16)
+   :header-rows: 1
+
+   * - rail
+     - bank, from its M6 pins
+     - top, from the bumps to the bank pins
+     - sum
+   * - ``VDD``
+     - none
+     - 1.956%
+     - 1.956%
+   * - ``VDD_SC``
+     - 0.744%
+     - 1.946% (bank 3)
+     - 2.690%
+   * - ``VSS``
+     - 0.748%
+     - 2.097% (bank 3)
+     - 2.845%
+
+``VSS`` at bank 3 leaves the least margin, 0.155%. The 3% of that rail is shared in proportion to the two levels' measured drops, so that each level keeps the same headroom of about 5% over its own figure. This gives 0.79% in a bank and 2.21% in the top at 1.25 times the peak (0.632% and 1.768% at peak). The top's share also bounds ``VDD``, which the top carries alone. The headroom covers the project's power figures, which at 800 MHz read about 0.7% below sign-off's, three quarters of it on the SRAM read-data nets, whose activity the power tool does not take from the testbench. Each level is checked against its share and each rail's sum against 3%.
+
 Clock trees
 ~~~~~~~~~~~
 
