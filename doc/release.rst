@@ -1,6 +1,45 @@
 Kirkenes-SSC releases
 =====================
 
+Release 2.0 (in preparation)
+----------------------------
+
+Release 2.0 lays both levels out anew at a 900 MHz speed grade (``clk`` at
+1.111 ns, mode ``func_900``; the specification, Speed grade) and signs off
+both grades on the same layouts, four configurations in all: ``ssc_bank``
+and ``ssc_top`` at 800 MHz, ``ssc_bank_900`` and ``ssc_top_900`` with
+``func_900`` beside the level's own modes (run 16,
+``runs/16_speed_grade_900.rst``). All four gave SIGNOFF PASS in whole runs
+on the committed sources, and the project's checks, the exit criteria and
+the hand-off with its read-back passed on the same build. Its release build,
+``make signoff`` from a clean clone with an empty build and sign-off's
+release bars, has not run, so no commit is tagged ``v2.0`` yet.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL and testbench: none. The RTL stays frozen at commit 4cbf55c and the
+  testbench equals the locked copy.
+* Constraints: the functional SDCs of both levels take the period as
+  ``CLK_PERIOD`` (1250 ps when unset), with every ``clk`` port budget a share
+  of it and every bound of one period following it. The grade's budgets are
+  written as shares (``input_pct``, ``output_pct``) in
+  ``constraints/ssc_*_900.budgets.toml``.
+* Layouts: both levels are synthesized and laid out at 1.111 ns by their own
+  flows from the RTL, on release 1.2's floorplan (no script of the floorplan,
+  grid, tree or repair changed). ``[frozen]`` holds ports, pins, pin order and
+  outline to release 1.2's layout, through extracts of it in ``flow/frozen``
+  (``make frozen-extract``, ``frozen-extract-check``, ``frozen-extract-bad``).
+* Sign-off: ``ssc_bank_900`` includes ``ssc_bank`` whole, the two top
+  configurations share ``signoff/ssc_top.common.toml`` and the same limits,
+  budgets and bump sources, and each top names its bank run's report.
+  ``make signoff`` runs both grades of a level side by side.
+* Checks: flat timing in ``func_900`` (``make check-flat-timing-900``), the
+  grade's static drop from the project's own power run at 1.111 ns (``make
+  exit-ir-900``), ``make path-classes`` for the run records.
+* Hand-off: the ``func_900`` SDC and Liberty views at SS and FF of both
+  levels, read back by ``make check-views``.
+
 Release 1.2
 -----------
 

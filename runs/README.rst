@@ -223,13 +223,48 @@ the router's markers, and the deck's result follows in brackets.
      - 0
      - 0 (deck passed)
      - 48,534 (64.3%)
-``runs/signoff.csv`` is written by the sign-off command's ``--record`` option,
-last for the bench figures of both levels in function runs after release
-1.2's last bench change (commit 7ae7b15), with two rows of a figure that the
-bench no longer gives taken out by hand (commit fd49040, record 15); the
-other rows are those of release 1.1's whole runs (commit ccd3d9c), whose
-layouts release 1.2 keeps. Later whole runs are held to it within 2%. The
-release runs of records 13, 14 and 15 matched the file of their commit.
+   * - `16 <16_speed_grade_900.rst>`_
+     - ssc_bank, release 2.0 trial: the released flow at 1.111 ns
+     - global route
+     - 0 (+33.5 worst slack, the flow's estimate)
+     - 0
+     - not judged
+     - 0
+     - not run
+     - not judged
+   * - `16 <16_speed_grade_900.rst>`_
+     - ssc_top, release 2.0 trial on release 1.1's bank views
+     - global route
+     - -154.2 (the flow's estimate, ``scan_en`` into ``u_bank3``)
+     - -570.4
+     - +15.0
+     - 3
+     - not run
+     - not judged
+   * - `16 <16_speed_grade_900.rst>`_
+     - ssc_bank, release 2.0, laid out at 1.111 ns, whole runs of ``ssc_bank`` and ``ssc_bank_900``
+     - whole sign-off runs, PASS
+     - 0 (+120.5 at 800 MHz, +64.9 at 900 MHz)
+     - 0
+     - +4.5
+     - 0
+     - 0 (deck passed)
+     - 5,831 (55.9%)
+   * - `16 <16_speed_grade_900.rst>`_
+     - ssc_top, release 2.0, laid out at 1.111 ns on the new bank, whole runs of ``ssc_top`` and ``ssc_top_900``
+     - whole sign-off runs, PASS
+     - 0 (+129.5 at 800 MHz, +52.7 at 900 MHz)
+     - 0
+     - +12.9
+     - 1
+     - 0 (deck passed)
+     - 48,403 (64%)
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
+alone: its rows are those of the whole runs of all four configurations on
+the layouts of record 16 (commit 261278f). Later whole runs are held to it
+within 2%. The release runs of records 13, 14 and 15 matched the file of
+their commit.
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
