@@ -182,6 +182,17 @@ at 4.267%, 7 faults), and a bank without its voltage file fails it as unable
 to run. At 800 MHz ``make exit-ir`` gives ``VSS`` 2.556% at bank 3 (bank
 0.668% plus top 1.888%), as in release 1.2.
 
+Hand-off and exit criteria
+--------------------------
+
+On the same build ``make exit`` passed 5 of 5 criteria (IR at 800 MHz
+2.556%, IR at 900 MHz 2.845%, supply LVS with the strap caught, the power
+cycle and clamps, the bump view with its bad view caught). ``make handoff``
+gathered 112 files from the four runs, ``make check-views`` read every view
+back within its tolerance (the ``func_900`` views of the top within 3.16 ps,
+its ``func`` views within 1.00 ps), and ``make check-views-bad`` caught
+every bad view, the two of the grade among them.
+
 What failed or was not done
 ---------------------------
 
