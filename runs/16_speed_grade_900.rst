@@ -209,6 +209,7 @@ What failed or was not done
 * ``make frozen-extract-check`` rebuilt release 1.2 from its tag (with
   release 1.0 inside it), matched all four digests and reproduced both
   committed extracts.
+* CI passed in a clean clone of commit 2132ef6 with an empty ``HOME`` (5 passed, 0 failed), the early sign-off of all four configurations included.
 * Not done: ``make signoff`` from a clean clone with an empty build, and
   sign-off's release bars (``--release``), so release 2.0 is not tagged.
 * The flat L2 link paths read -10.1 ps against the absolute 800 MHz budget
