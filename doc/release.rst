@@ -1,19 +1,23 @@
 Kirkenes-SSC releases
 =====================
 
-Release 2.0 (in preparation)
-----------------------------
+Release 2.0
+-----------
 
-Release 2.0 lays both levels out anew at a 900 MHz speed grade (``clk`` at
-1.111 ns, mode ``func_900``; the specification, Speed grade) and signs off
-both grades on the same layouts, four configurations in all: ``ssc_bank``
-and ``ssc_top`` at 800 MHz, ``ssc_bank_900`` and ``ssc_top_900`` with
-``func_900`` beside the level's own modes (run 16,
-``runs/16_speed_grade_900.rst``). All four gave SIGNOFF PASS in whole runs
-on the committed sources, and the project's checks, the exit criteria and
-the hand-off with its read-back passed on the same build. Its release build,
-``make signoff`` from a clean clone with an empty build and sign-off's
-release bars, has not run, so no commit is tagged ``v2.0`` yet.
+Release 2.0 is commit 8adc4fc of this repository, tagged ``v2.0``. It lays
+both levels out anew at a 900 MHz speed grade (``clk`` at 1.111 ns, mode
+``func_900``; the specification, Speed grade) and signs off both grades on
+the same layouts, four configurations in all: ``ssc_bank`` and ``ssc_top``
+at 800 MHz, ``ssc_bank_900`` and ``ssc_top_900`` with ``func_900`` beside
+the level's own modes (run 16, ``runs/16_speed_grade_900.rst``). ``make
+signoff SIGNOFF_ARGS=--release`` ran from a clean clone of the release
+commit with an empty build folder, so that its four whole runs were also
+sign-off's release bars: all four gave SIGNOFF PASS, on final DEF and
+netlists byte-equal to those of run 16's working build, and the project's
+checks passed. The hand-off, its read-back with the bad views caught, and
+the exit criteria then ran on the same build. The sign-off record,
+``runs/signoff.csv``, is that of run 16's whole runs with ``--record`` on
+the same layouts; the release runs matched it.
 
 What changed
 ~~~~~~~~~~~~
@@ -39,6 +43,71 @@ What changed
   exit-ir-900``), ``make path-classes`` for the run records.
 * Hand-off: the ``func_900`` SDC and Liberty views at SS and FF of both
   levels, read back by ``make check-views``.
+
+Results
+~~~~~~~
+
+All figures are those of the release build (run 16, Release build), which
+equal those of run 16's working build on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``ssc_bank`` / ``ssc_bank_900``
+     - ``ssc_top`` / ``ssc_top_900``
+   * - whole sign-off run with the release bars (``--release``)
+     - SIGNOFF PASS, 30 checks passed each, nothing open
+     - SIGNOFF PASS, 31 checks passed each, nothing open
+   * - setup slack, worst of every mode and corner, ``func`` / ``func_900``
+     - +120.5 ps / +64.9 ps
+     - +129.5 ps / +52.7 ps
+   * - hold slack, worst of every mode (FF)
+     - +4.5 ps
+     - +12.9 ps
+   * - power at the workload peak, 800 MHz (sign-off)
+     - 26.96 mW
+     - 127.3 mW with four banks
+   * - mutants caught, all and control
+     - 30 of 30, 17 of 20
+     - 26 of 30, 20 of 20
+
+The project's checks on the final layouts pass: clamps (1,620 of 1,620
+bits), the four-state power cycle (``VDD_SC`` off for 93 cycles), reset from
+unknown, SLVT share (1.2% and 8.6%), scan chains (18,462 flops on 11
+chains), flat timing across the levels (``func`` setup +128.9 ps, hold
++11.3 ps; ``func_900`` setup +52.1 ps, hold +11.3 ps), clock skew (worst
+23.6 ps, a bank's registers and SRAMs at FF), supply LVS and channels (9.98
+to 10.03 um). The exit criteria pass, 5 of 5: static IR
+drop at 1.25 times the peak at most 2.556% on a rail at 800 MHz and 2.845%
+at 900 MHz (``VSS``, bank 3), against 3%; supply LVS with the strap caught;
+the power cycle and clamps; the bump view. The hand-off of 111 files reads
+back (the ``func_900`` views of the top within 3.16 ps of sign-off), and
+every bad view is caught. ``make bench-four-state`` passes (15 passed) and
+``make model`` passes all four protocol models.
+
+Open items
+~~~~~~~~~~
+
+* The bank's hold slack at FF, +4.5 ps, is thinner than release 1.2's
+  +13.3 ps; flat hold across the levels is +11.3 ps.
+* At 1.111 ns the L2 link's flat port paths read -10.1 ps against the
+  absolute 800 MHz budget of 560 ps; the grade's budget, 497.8 ps, is met.
+* The grade's power and drop come from the project's own run at 1.111 ns,
+  in which the testbench runs ``hclk`` at 2.234 ns, and the SRAMs' read-data
+  nets carry no activity there, so they are estimates.
+* Mutants that sign-off lists as survivors, as in release 1.2 (the RTL is
+  unchanged).
+* Left as in release 1.2, since the testbench is locked for this release:
+  the saturation run's cycle model gaps (second misses, AHB table commands,
+  ``ldN_rready`` low; the both-pairs phase at 56 to 87%), no case with three
+  banks answering one port at once in the return-path run, the fill install
+  order reachable only in the pipeline model.
+* The first AHB transfer may start only at the third rising edge of
+  ``hclk`` after ``hrst_n`` rises; the top's functional views are written
+  with ``scan_mode`` free; the SRAMs' views are typical only.
+* The specification's cell limits for sign-off (42,000 a bank, 32,000 the
+  top) are twice the requirements' estimates and serve as ceilings.
 
 Release 1.2
 -----------

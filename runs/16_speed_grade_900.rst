@@ -193,6 +193,49 @@ back within its tolerance (the ``func_900`` views of the top within 3.16 ps,
 its ``func`` views within 1.00 ps), and ``make check-views-bad`` caught
 every bad view, the two of the grade among them.
 
+Release build
+-------------
+
+The release build ran from a clean clone of commit 8adc4fc (the sources
+of run 16 with its records), with an empty ``build`` and release 1.0's,
+1.1's and 1.2's tags added: ``make signoff SIGNOFF_JOBS=7
+SIGNOFF_ARGS=--release``, so that its four whole runs were also sign-off's
+release bars. It took 1 h 45 min (03:36 to 05:21 UTC).
+
+* Both levels' final DEF and netlists are byte for byte those of run 16's
+  working build; the GDS of both levels differ only in their date fields
+  (every other record of the stream equal).
+* ``ssc_bank`` and ``ssc_bank_900``: SIGNOFF PASS, 30 passed each (the
+  release bars' ``record`` among them; not applicable: antenna, rebuilt,
+  levels, faults). ``ssc_top`` and ``ssc_top_900``: SIGNOFF PASS, 31 passed
+  each (not applicable: antenna, rebuilt, faults). Every figure equals run
+  16's: setup +120.5 / +64.9 ps (bank, ``func`` / ``func_900``), +129.5 /
+  +52.7 ps (top), hold +4.5 ps (bank) and +12.9 ps (top) at FF, power
+  26.958 and 127.28 mW.
+* The project's checks (``checks``, ``checks-layout``) passed, 2 of 2.
+* On the same build: ``make handoff`` gathered 111 files and the manifest
+  (commit 8adc4fc, tree clean); ``make check-views`` read every view back
+  (the ``func_900`` views of the top within 3.16 ps of sign-off, against the
+  check's 8 ps, as in the working build);
+  ``make check-views-bad`` caught every bad view; ``make exit`` passed 5 of 5
+  criteria (IR 2.556% at 800 MHz and 2.845% at 900 MHz on ``VSS``, supply
+  LVS with the strap caught, the power cycle and clamps, the bump view);
+  ``make bench-four-state`` passed (15 passed, 0 failed) and ``make model``
+  all four protocol models.
+
+Excerpt of the top's release run of the grade::
+
+   PASS  frozen       4 of 4 items passed, 171 s
+   PASS  slack        54 of 54 items passed, 561 s
+   PASS  corners      14 of 14 items passed, 566 s
+   PASS  power        4 of 4 items passed, 1581 s
+   PASS  ir           3 of 3 items passed, 2034 s
+   PASS  mutants      2 of 2 items passed, 3019 s
+   PASS  drc          3 of 3 items passed, 3262 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS ssc_top_900: 31 passed; not applicable: antenna, rebuilt, faults
+
 What failed or was not done
 ---------------------------
 
@@ -210,8 +253,6 @@ What failed or was not done
   release 1.0 inside it), matched all four digests and reproduced both
   committed extracts.
 * CI passed in a clean clone of commit 2132ef6 with an empty ``HOME`` (5 passed, 0 failed), the early sign-off of all four configurations included.
-* Not done: ``make signoff`` from a clean clone with an empty build, and
-  sign-off's release bars (``--release``), so release 2.0 is not tagged.
 * The flat L2 link paths read -10.1 ps against the absolute 800 MHz budget
   of 560 ps at 1.111 ns. The grade's budget is its share, 497.8 ps.
 

@@ -243,7 +243,7 @@ the router's markers, and the deck's result follows in brackets.
      - not judged
    * - `16 <16_speed_grade_900.rst>`_
      - ssc_bank, release 2.0, laid out at 1.111 ns, whole runs of ``ssc_bank`` and ``ssc_bank_900``
-     - whole sign-off runs, PASS
+     - whole sign-off runs, PASS; again with the release bars in the release build
      - 0 (+120.5 at 800 MHz, +64.9 at 900 MHz)
      - 0
      - +4.5
@@ -252,7 +252,7 @@ the router's markers, and the deck's result follows in brackets.
      - 5,831 (55.9%)
    * - `16 <16_speed_grade_900.rst>`_
      - ssc_top, release 2.0, laid out at 1.111 ns on the new bank, whole runs of ``ssc_top`` and ``ssc_top_900``
-     - whole sign-off runs, PASS
+     - whole sign-off runs, PASS; again with the release bars in the release build
      - 0 (+129.5 at 800 MHz, +52.7 at 900 MHz)
      - 0
      - +12.9
@@ -263,8 +263,8 @@ the router's markers, and the deck's result follows in brackets.
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 alone: its rows are those of the whole runs of all four configurations on
 the layouts of record 16 (commit 261278f). Later whole runs are held to it
-within 2%. The release runs of records 13, 14 and 15 matched the file of
-their commit.
+within 2%. The release runs of records 13, 14, 15 and 16 (the release build of
+commit 8adc4fc) matched the file of their commit.
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
