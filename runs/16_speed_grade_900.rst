@@ -252,7 +252,9 @@ What failed or was not done
 * ``make frozen-extract-check`` rebuilt release 1.2 from its tag (with
   release 1.0 inside it), matched all four digests and reproduced both
   committed extracts.
-* CI passed in a clean clone of commit 2132ef6 with an empty ``HOME`` (5 passed, 0 failed), the early sign-off of all four configurations included.
+* CI passed in clean clones of commit 2132ef6 and of commit 5da7f73 (the
+  release records) with an empty ``HOME``, 5 passed and 0 failed each, the
+  early sign-off of all four configurations included.
 * The flat L2 link paths read -10.1 ps against the absolute 800 MHz budget
   of 560 ps at 1.111 ns. The grade's budget is its share, 497.8 ps.
 
