@@ -257,7 +257,7 @@ Sleep and the regulator
      - rule for the chip
    * - ``pwr_sleep_req``
      - to the block
-     - a level synchronous to ``clk``. It is raised when the core goes to sleep and held until ``pwr_sleep_ack`` rises, and lowered to wake.
+     - a level synchronous to ``clk``. It is raised when the core goes to sleep and lowered to wake. ``pwr_sleep_req`` may fall at any time. A request that is sampled low before the last edge at which the ports accept is abandoned, and the ports stay open; after that edge the block completes the sleep and then wakes.
    * - ``pwr_sleep_ack``
      - from the block
      - high while the banks are flushed, clamped and off, until the ports open again after wake
@@ -268,7 +268,7 @@ Sleep and the regulator
      - to the block
      - high only while ``VDD_SC`` is within its range, after ``pwr_sc_on`` has risen. It may change at any time, since it passes a two-flop synchronizer on ``clk``.
 
-Sleep starts only once the open region has ended, so the retire unit must be able to end the region it is in after ``pwr_sleep_req`` rises. The block then flushes every dirty line to the L2, clamps the bank outputs, resets and gates the banks, lowers ``pwr_sc_on`` and, one cycle later, raises ``pwr_sleep_ack``. Once the flush has started, a fall of ``pwr_sleep_req`` does not abort it, and the block completes the sleep and then wakes. On wake it raises ``pwr_sc_on``, waits for ``pwr_sc_good``, and releases the banks. The block sets no time limit on the regulator in either direction. The cache is empty after wake, and the protection table and ``PROT_EN`` are kept.
+Sleep starts only once the open region has ended, so the retire unit must be able to end the region it is in after ``pwr_sleep_req`` rises. The block then flushes every dirty line to the L2, clamps the bank outputs, resets and gates the banks, lowers ``pwr_sc_on`` and, one cycle later, raises ``pwr_sleep_ack``. On wake it raises ``pwr_sc_on``, waits for ``pwr_sc_good``, and releases the banks. The block sets no time limit on the regulator in either direction. The cache is empty after wake, and the protection table and ``PROT_EN`` are kept.
 
 L2 link
 -------

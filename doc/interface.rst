@@ -378,7 +378,7 @@ Requests accepted at one edge are ordered commit or rollback first, then ``st0``
    * - a load accepted before a rollback
      - returns the speculative value it saw in the region
    * - loads to different banks
-     - may return in any order, on either port's return path
+     - may return in any order; each load returns on the port that accepted it
    * - loads on one port to one bank
      - return in acceptance order
    * - two stores accepted one after the other to one word
@@ -391,7 +391,7 @@ A region opens with the first store accepted after reset or after the last commi
 
 The first faulting store of a region is the first in the order in which stores are checked: a store is checked when it leaves its port queue, and stores checked at one edge are taken ``st0`` first. Acceptance order is kept only among stores of one port, so two faulting stores of different ports may be reported in either order when one of them waited for its bank.
 
-A commit makes every store of the region visible as committed data. If any store of the region was dropped, the commit is carried out as a rollback, and ``ret_overflow`` or ``ret_smc_fault`` tells why. A rollback makes every word read its value from before the region. ``ret_overflow``, ``ret_smc_fault``, ``ret_fault_page`` and ``ret_fault_chunk`` are set in the cycle after the verdict and stay set until the edge after the commit or rollback is accepted. Without conflict ``ret_done`` is high in the fourth cycle after the edge that accepts the commit or rollback.
+A commit makes every store of the region visible as committed data. If any store of the region was dropped, the commit is carried out as a rollback, and ``ret_overflow`` or ``ret_smc_fault`` tells why. A rollback makes every word read its value from before the region. ``ret_overflow``, ``ret_smc_fault``, ``ret_fault_page`` and ``ret_fault_chunk`` are set in the cycle after the verdict and stay set until the edge after the commit or rollback is accepted. Without conflict, a faulting store sets ``ret_smc_fault`` in the third cycle and an overflowing store sets ``ret_overflow`` in the seventh cycle after the edge that accepts it. Without conflict ``ret_done`` is high in the fourth cycle after the edge that accepts the commit or rollback. A commit or rollback with no region open is accepted and answered with ``ret_done`` like any other.
 
 A store overflows when its line holds no speculative word of the region, is not in the cache, and both ways of its set hold lines with speculative words. A load to such a set is served from the L2 without allocating a line and raises nothing.
 
@@ -422,7 +422,7 @@ Only word accesses (``ahb_size`` = 2) to the addresses below are accepted. Any o
      - CTRL
      - RW
      - 0
-     - bit 0 PROT_EN; written through the command path into ``clk``; cleared only when ``rst_n`` and ``hrst_n`` are asserted together
+     - bit 0 PROT_EN; written through the command path into ``clk``; cleared only when ``rst_n`` and ``hrst_n`` are low at the same time; an overlap of two ``clk`` cycles or more clears it
    * - 0x004
      - STATUS
      - RO
@@ -470,7 +470,7 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` alone
-     - every ``clk`` register is reset, the cache is invalidated without writeback, the region ends, the reports clear, all ``ready`` and ``valid`` outputs of the ``clk`` ports are low until two cycles after the synchronized reset ends; AHB table commands end with ERROR
+     - every ``clk`` register is reset, the cache is invalidated without writeback, the region ends, the reports clear, all ``ready`` and ``valid`` outputs of the ``clk`` ports are low until the third rising edge of ``clk`` after ``rst_n`` rises, at which ``l2_fill_ready`` rises; the store, load and region readies rise once the banks are released; AHB table commands end with ERROR
    * - ``hrst_n`` alone
      - AHB registers reset, ``ahb_readyout`` high and ``ahb_resp`` low; the ``clk`` side keeps running, and a command in flight is carried out whole or not at all
    * - both
@@ -481,7 +481,7 @@ Data outputs (``ldN_rdata``, ``ldN_rtag``, ``l2_req_addr``, ``l2_req_id``, ``l2_
 Sleep and wake
 --------------
 
-When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. ``pwr_sleep_req`` is registered once. The store and load ports close (``ready`` low) one cycle after the first edge after which no region is open. That is the edge that accepts the commit or rollback, unless a store is accepted at the same edge. Such a store opens the next region, and the ports stay open until that region ends as well. If no region is open, they close one cycle after the request is registered. The flush starts only when no region is open and no word is speculative. Once the flush has started, a fall of ``pwr_sleep_req`` does not abort it: the block completes the sleep and then wakes. The block then completes every accepted load and store, writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. ``pwr_sleep_ack`` rises at the ``clk`` edge after the one at which ``pwr_sc_on`` falls. It rises no earlier than the tenth edge after the edge at which the L2 accepts the flush's last writeback, and exactly then when that acceptance is the last event of the flush. It rises no earlier than ``SETS`` + 21 edges (85 at 64 sets) after the store and load ports close, and exactly then when no line is dirty and no access is in flight. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on``, waits for ``pwr_sc_good``, releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
+When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. ``pwr_sleep_req`` is registered once. Let R be the edge that registers the request. If no region is open after R, the ports accept requests for the last time at the edge after R; otherwise at the edge that accepts the region's commit or rollback. A store accepted at that last edge opens the next region, and the ports stay open until that region ends as well. The flush starts only when no region is open and no word is speculative. ``pwr_sleep_req`` may fall at any time. A request that is sampled low before the last edge at which the ports accept is abandoned, and the ports stay open; after that edge the block completes the sleep and then wakes. The block then completes every accepted load and store. A load is complete once its data is in the top's return queue. Loads that the load-store unit has not taken stay there through sleep and are returned whenever ``ldN_rready`` is high. It then writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. ``pwr_sleep_ack`` rises at the ``clk`` edge after the one at which ``pwr_sc_on`` falls. It rises no earlier than the tenth edge after the edge at which the L2 accepts the flush's last writeback, and exactly then when that acceptance is the last event of the flush. It rises no earlier than ``SETS`` + 21 edges (85 at 64 sets) after the store and load ports close, and exactly then when no line is dirty and no access is in flight. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on``, waits for ``pwr_sc_good``, releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
 
 Bank partition ports
 --------------------

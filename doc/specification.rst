@@ -153,7 +153,7 @@ Misses
 
 A bank has two fill lines, F0 and F1, and each serves a miss of its own, so a bank may have two misses outstanding to the L2. The L2 request's id names the bank and the fill line (the interface specification, L2 link). Hits do not continue under a miss: from the first miss until both misses are over no new request enters B1, and every request completes in acceptance order.
 
-The first miss. A miss in B2 stalls the bank. The victim is an invalid way if there is one, else the least recently used way that is not speculative. The bank raises the request for F0 once the write buffer is empty, the request's line is not held in the writeback buffer and, with a dirty victim, the staged line of the writeback buffer is free. It then reads a dirty victim, a word a cycle, from its select copies into the staged line.
+The first miss. A miss in B2 stalls the bank. The victim is an invalid way if there is one, else the least recently used way that is not speculative. Every hit, a replay included, and every fill makes its line the most recently used; a dropped store and a load answered from a fill line change no line's use. The bank raises the request for F0 once the write buffer is empty, the request's line is not held in the writeback buffer and, with a dirty victim, the staged line of the writeback buffer is free. It then reads a dirty victim, a word a cycle, from its select copies into the staged line.
 
 The second miss. Once the first request is raised and its victim read, the miss unit looks up the request at the head of the bank's queue, which is the next request in acceptance order. It reads both tags of that request's set in one cycle and compares them in the next (the probe). The probe is made once, and an empty queue at that time means no second miss. The request becomes the second miss when, in the compare cycle, it misses and
 
