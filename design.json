@@ -66,8 +66,8 @@
       "+test=miss",
       "+test=protect",
       "+test=reset_clk",
-      "+test=reset_hclk",
-      "+test=sleep",
+      "+test=reset_hclk,hclk_registers,hclk_ready",
+      "+test=sleep,wake_rail",
       "+test=directed,returns",
       "+test=writeback_hazard",
       "+test=model_findings",

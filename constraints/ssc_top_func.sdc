@@ -103,11 +103,19 @@ set_output_delay {*}$clk_outside -max $lsu_budget [get_ports pwr_sleep_ack]
 set_output_delay {*}$clk_outside -min 0 [get_ports pwr_sleep_ack]
 
 # asynchronous inputs
-# rst_n, hrst_n and pwr_sc_good enter only through two-flop synchronizers, and
-# hrst_n has one in each domain. Each is bounded to one clk period so that a
-# change reaches every first stage within a known number of edges.
+# rst_n, hrst_n and pwr_sc_good enter the registers only through two-flop
+# synchronizers, and hrst_n has one in each domain. Each is bounded to one clk
+# period so that a change reaches every first stage within a known number of
+# edges.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n hrst_n pwr_sc_good}]
 set_false_path -hold -from [get_ports {rst_n hrst_n pwr_sc_good}]
+
+# hrst_n to the AHB response
+# hrst_n also forces ahb_readyout high and ahb_resp low through one gate each,
+# without a clock, so that they hold their reset values at every hclk edge at
+# which it is low. That path is bounded to 250 ps from the pin. The timer takes
+# the outputs' external delay off a path delay, so it is added back here.
+set_max_delay [expr {1250 + 250}] -ignore_clock_latency -from [get_ports hrst_n] -to [get_ports {ahb_readyout ahb_resp}]
 
 # regulator request
 # The package regulator samples pwr_sc_on without a clock, so only the path

@@ -55,8 +55,8 @@
       "+test=miss",
       "+test=protect",
       "+test=reset_clk",
-      "+test=reset_hclk",
-      "+test=sleep",
+      "+test=reset_hclk,hclk_registers,hclk_ready",
+      "+test=sleep,wake_rail",
       "+test=directed",
       "+test=writeback_hazard",
       "+test=model_findings",

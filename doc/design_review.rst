@@ -1,7 +1,7 @@
 Kirkenes-SSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M4. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). The change of the bank's ``req_ready`` rule for release 1.1 was reviewed by a reviewer who had no part in it, working a full input queue through stalls, misses, region commands, overflow, flush, reset and two saturated banks in the specification and the RTL (rows Q1 to Q11). For release 1.2 the pair model and the return-path run found three faults in the documents, not in the RTL (rows P1 to P3). For release 2.0 the Design review of the architecture plan, section Review of the speed-grade plan, gives five faults in the plan of the 900 MHz grade (the specification, Speed grade), against the budgets and limits and at mode changes. They are rows G1 to G5 here, S1 to S5 there. Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it (rows R1 to R11). A second review of the revised plan added rows S1 to S4, and the protocol models added rows M1 to M4. The change to two fill lines a bank, made after the first sign-off because the requirements' two-line fill buffer was unmet, was reviewed before its RTL by a reviewer who had no part in it, working the cases of the specification's Misses section (rows F1 to F10). The change of the bank's ``req_ready`` rule for release 1.1 was reviewed by a reviewer who had no part in it, working a full input queue through stalls, misses, region commands, overflow, flush, reset and two saturated banks in the specification and the RTL (rows Q1 to Q11). For release 1.2 the pair model and the return-path run found three faults in the documents, not in the RTL (rows P1 to P3). For release 2.0 the Design review of the architecture plan, section Review of the speed-grade plan, gives five faults in the plan of the 900 MHz grade (the specification, Speed grade), against the budgets and limits and at mode changes. They are rows G1 to G5 here, S1 to S5 there. After release 2.0 three faults were found in the top's RTL and one crossing record that was checked under a weaker scheme than its structure allows (rows T1 to T4). Every row names the bench run, model run or check that covers it. Bench runs are given as ``+test=NAME`` of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,23 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - A grade configuration that includes only the locked limits loses the project's port budgets (the bank's ports then have no driver, so ``sdc`` fails in ``func`` and ``shift``) and, at the top, the bump sources that feed ``grid`` and ``ir``.
      - Each grade configuration holds its level's configuration whole and adds ``func_900`` only: ``ssc_bank_900`` includes ``ssc_bank``, and both top configurations include the same common file and the same limits, budgets and bump sources.
      - the ``func`` and ``shift`` figures of each grade configuration equal those of the level's own configuration on the same layout (run record 16)
+   * - T1
+     - high
+     - On wake the sequencer took the synchronized ``pwr_sc_good`` in the first cycle of ``WAKE_POWER``, while the synchronizer still held samples from before ``pwr_sc_on`` rose. A regulator that kept ``VDD_SC`` up through sleep and switched it off just after the wake request (or just after ``pwr_sleep_ack`` rose, with the request already low) saw the clamps and bank resets released and every ``ready`` high about eight cycles after ``pwr_sc_on`` rose, with ``VDD_SC`` off.
+     - ``WAKE_POWER`` takes ``pwr_sc_good`` only from its third cycle, so only samples from the second ``clk`` edge after the rise count. After ``rst_n`` the sequencer takes the sample of the reset's last edge, with ``pwr_sc_on`` held high through the reset's four cycles (integration notes, Resets and power-up).
+     - ``+test=wake_rail``
+   * - T2
+     - medium
+     - The synchronizers that carry ``PROT_EN`` and the STATUS bits into ``hclk`` were reset by ``hrst_n``, so for two ``hclk`` edges after ``hrst_n`` alone CTRL and STATUS read 0 in place of the ``clk`` side's levels, although ``PROT_EN`` itself was kept.
+     - The five synchronizers take no reset. The interface specification, AHB registers, states that CTRL and STATUS show the ``clk`` side's values at every transfer.
+     - ``+test=hclk_registers``
+   * - T3
+     - medium
+     - ``ahb_readyout`` and ``ahb_resp`` were registers with a synchronous reset behind the two-flop reset synchronizer, so after ``hrst_n`` fell they followed the slave's state for up to three ``hclk`` edges (``ahb_readyout`` low during a command's wait), and were unknown at power-up until the third edge.
+     - The raw ``hrst_n`` forces ``ahb_readyout`` high and ``ahb_resp`` low through one gate each, which reach no register; that path is bounded to 250 ps in both modes' constraints.
+     - ``+test=hclk_ready``
+   * - T4
+     - low
+     - The crossing record listed ``clk_in_reset`` under the reset scheme, for an ERROR that in the RTL comes from the fault detector's ``cmd_error`` under the command handshake. Sign-off judges a reset entry only by where the raw signal goes, so the STATUS level's synchronizer went unchecked.
+     - ``clk_in_reset`` is listed with the other STATUS levels under the synchroniser scheme, whose stages sign-off checks.
+     - sign-off ``crossings``

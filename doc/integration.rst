@@ -266,7 +266,7 @@ Sleep and the regulator
      - ``VDD_SC`` must be kept on while this is high. When it falls the regulator may switch ``VDD_SC`` off.
    * - ``pwr_sc_good``
      - to the block
-     - high only while ``VDD_SC`` is within its range, after ``pwr_sc_on`` has risen. It may change at any time, since it passes a two-flop synchronizer on ``clk``.
+     - high only while ``VDD_SC`` is within its range, after ``pwr_sc_on`` has risen. It may change at any time, since it passes a two-flop synchronizer on ``clk``. On wake the block takes only samples from the second ``clk`` edge after ``pwr_sc_on`` rises, and after ``rst_n`` the sample of the reset's last edge, with ``pwr_sc_on`` held high through the reset (Resets and power-up), so the regulator may lower it at any time while ``pwr_sc_on`` is low.
 
 Sleep starts only once the open region has ended, so the retire unit must be able to end the region it is in after ``pwr_sleep_req`` rises. The block then flushes every dirty line to the L2, clamps the bank outputs, resets and gates the banks, lowers ``pwr_sc_on`` and, one cycle later, raises ``pwr_sleep_ack``. On wake it raises ``pwr_sc_on``, waits for ``pwr_sc_good``, and releases the banks. The block sets no time limit on the regulator in either direction. The cache is empty after wake, and the protection table and ``PROT_EN`` are kept.
 

@@ -459,7 +459,7 @@ Only word accesses (``ahb_size`` = 2) to the addresses below are accepted. Any o
      - 0
      - chunk bits 63 to 32 of the last read
 
-A write to CTRL or TBL_CMD holds ``ahb_readyout`` low until the command has been carried out in the ``clk`` domain, and the transfer then ends with OKAY. A TBL_CMD value other than 1 or 2 ends with OKAY and does nothing. A write to STATUS or TBL_RDATA, and a read of TBL_CMD, end with ERROR. A write to CTRL or TBL_CMD while the ``clk`` side is in reset ends with ERROR. A table command crosses into ``clk`` whole or not at all. If ``rst_n`` is asserted before the command is carried out, the transfer ends with ERROR and the table is unchanged. If ``hrst_n`` alone is asserted during the command, the command is either carried out whole or not at all. The table and PROT_EN lie in the ``clk`` domain on ``VDD``, so they survive ``hrst_n`` alone, ``rst_n`` alone and sleep. The table holds unknown data after power-up until software writes every entry it uses.
+A write to CTRL or TBL_CMD holds ``ahb_readyout`` low until the command has been carried out in the ``clk`` domain, and the transfer then ends with OKAY. A TBL_CMD value other than 1 or 2 ends with OKAY and does nothing. A write to STATUS or TBL_RDATA, and a read of TBL_CMD, end with ERROR. A write to CTRL or TBL_CMD while the ``clk`` side is in reset ends with ERROR. CTRL and STATUS show the ``clk`` side's current values at every transfer, two or three ``hclk`` edges after a change, also right after ``hrst_n`` alone. The reset value 0 of STATUS is the one after both resets. A table command crosses into ``clk`` whole or not at all. If ``rst_n`` is asserted before the command is carried out, the transfer ends with ERROR and the table is unchanged. If ``hrst_n`` alone is asserted during the command, the command is either carried out whole or not at all. The table and PROT_EN lie in the ``clk`` domain on ``VDD``, so they survive ``hrst_n`` alone, ``rst_n`` alone and sleep. The table holds unknown data after power-up until software writes every entry it uses.
 
 Resets
 ------
@@ -472,16 +472,16 @@ Resets
    * - ``rst_n`` alone
      - every ``clk`` register is reset, the cache is invalidated without writeback, the region ends, the reports clear, all ``ready`` and ``valid`` outputs of the ``clk`` ports are low until the third rising edge of ``clk`` after ``rst_n`` rises, at which ``l2_fill_ready`` rises; the store, load and region readies rise once the banks are released; AHB table commands end with ERROR
    * - ``hrst_n`` alone
-     - AHB registers reset, ``ahb_readyout`` high and ``ahb_resp`` low; the ``clk`` side keeps running, and a command in flight is carried out whole or not at all
+     - AHB registers reset, ``ahb_readyout`` high and ``ahb_resp`` low from the fall of ``hrst_n``; the ``clk`` side keeps running, and a command in flight is carried out whole or not at all
    * - both
      - both of the above
 
-Data outputs (``ldN_rdata``, ``ldN_rtag``, ``l2_req_addr``, ``l2_req_id``, ``l2_wb_addr``, ``l2_wb_data``) are undefined while their ``valid`` is low, and can be unknown in simulation. Every other output is known once reset has acted. A port accepts no transfer while the logic behind it is in reset. The first access may be made in the first cycle in which ``ready`` is high. The AHB port keeps ``ahb_readyout`` high through reset, as AHB-Lite requires of a slave, and has no ready of its own to hold off a transfer, so the first AHB transfer may start at the third rising edge of ``hclk`` after ``hrst_n`` rises. A transfer started earlier is ignored, because the synchronized reset is still asserted.
+Data outputs (``ldN_rdata``, ``ldN_rtag``, ``l2_req_addr``, ``l2_req_id``, ``l2_wb_addr``, ``l2_wb_data``) are undefined while their ``valid`` is low, and can be unknown in simulation. Every other output is known once reset has acted. A port accepts no transfer while the logic behind it is in reset. The first access may be made in the first cycle in which ``ready`` is high. The AHB port keeps ``ahb_readyout`` high and ``ahb_resp`` low through reset, as AHB-Lite requires of a slave. ``hrst_n`` forces both through logic alone, within 250 ps of its fall, so that they hold at every ``hclk`` edge at which it is low. The port has no ready of its own to hold off a transfer, so the first AHB transfer may start at the third rising edge of ``hclk`` after ``hrst_n`` rises. A transfer started earlier is ignored, because the synchronized reset is still asserted.
 
 Sleep and wake
 --------------
 
-When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. ``pwr_sleep_req`` is registered once. Let R be the edge that registers the request. If no region is open after R, the ports accept requests for the last time at the edge after R; otherwise at the edge that accepts the region's commit or rollback. A store accepted at that last edge opens the next region, and the ports stay open until that region ends as well. The flush starts only when no region is open and no word is speculative. ``pwr_sleep_req`` may fall at any time. A request that is sampled low before the last edge at which the ports accept is abandoned, and the ports stay open; after that edge the block completes the sleep and then wakes. The block then completes every accepted load and store. A load is complete once its data is in the top's return queue. Loads that the load-store unit has not taken stay there through sleep and are returned whenever ``ldN_rready`` is high. It then writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. ``pwr_sleep_ack`` rises at the ``clk`` edge after the one at which ``pwr_sc_on`` falls. It rises no earlier than the tenth edge after the edge at which the L2 accepts the flush's last writeback, and exactly then when that acceptance is the last event of the flush. It rises no earlier than ``SETS`` + 21 edges (85 at 64 sets) after the store and load ports close, and exactly then when no line is dirty and no access is in flight. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on``, waits for ``pwr_sc_good``, releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
+When ``pwr_sleep_req`` rises, the ports stay open until the open region ends. ``pwr_sleep_req`` is registered once. Let R be the edge that registers the request. If no region is open after R, the ports accept requests for the last time at the edge after R; otherwise at the edge that accepts the region's commit or rollback. A store accepted at that last edge opens the next region, and the ports stay open until that region ends as well. The flush starts only when no region is open and no word is speculative. ``pwr_sleep_req`` may fall at any time. A request that is sampled low before the last edge at which the ports accept is abandoned, and the ports stay open; after that edge the block completes the sleep and then wakes. The block then completes every accepted load and store. A load is complete once its data is in the top's return queue. Loads that the load-store unit has not taken stay there through sleep and are returned whenever ``ldN_rready`` is high. It then writes back every dirty line, raises the clamps, resets and gates the banks, lowers ``pwr_sc_on`` and raises ``pwr_sleep_ack``. ``pwr_sleep_ack`` rises at the ``clk`` edge after the one at which ``pwr_sc_on`` falls. It rises no earlier than the tenth edge after the edge at which the L2 accepts the flush's last writeback, and exactly then when that acceptance is the last event of the flush. It rises no earlier than ``SETS`` + 21 edges (85 at 64 sets) after the store and load ports close, and exactly then when no line is dirty and no access is in flight. While asleep ``ret_ready`` is low. When ``pwr_sleep_req`` falls the block raises ``pwr_sc_on`` and waits until ``pwr_sc_good`` is high in a sample taken at the second ``clk`` edge after that rise or later, so that no sample from before the rise counts. It then releases the bank clocks with their reset held, releases the reset and the clamps, lowers ``pwr_sleep_ack`` and opens the ports. The cache is empty after wake. The protection table and PROT_EN are kept.
 
 Bank partition ports
 --------------------

@@ -213,7 +213,7 @@ Clocks
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``hrst_n`` the ``hclk`` domain. Each passes its own two-flop synchronizer, and the logic resets synchronously, so every flop can be a scan flop. The top drives each bank's ``rst_n`` synchronously to the bank's clock. What a reset of either domain alone does at the ports, and the first access after it, is fixed in the interface specification, Resets. Inside the block, ``rst_n`` alone clears the cache state flops without writeback, empties every queue, ends the open region and clears its reports, and drops every ``valid`` of the L2 link. ``hrst_n`` alone resets the AHB registers, while a table command already handed to ``clk`` is carried out whole.
+``rst_n`` resets the ``clk`` domain and ``hrst_n`` the ``hclk`` domain. Each passes its own two-flop synchronizer, and the logic resets synchronously, so every flop can be a scan flop. The top drives each bank's ``rst_n`` synchronously to the bank's clock. What a reset of either domain alone does at the ports, and the first access after it, is fixed in the interface specification, Resets. Inside the block, ``rst_n`` alone clears the cache state flops without writeback, empties every queue, ends the open region and clears its reports, and drops every ``valid`` of the L2 link. ``hrst_n`` alone resets the AHB registers, while a table command already handed to ``clk`` is carried out whole. The raw ``hrst_n`` also forces ``ahb_readyout`` high and ``ahb_resp`` low through one gate each, and reaches no register. The synchronizers that carry ``PROT_EN`` and the STATUS bits into ``hclk`` take no reset, so that CTRL and STATUS read the ``clk`` side's levels right after ``hrst_n``.
 
 Modes
 -----
@@ -288,7 +288,7 @@ Sleep runs these steps in order:
 4. ``iso_n`` falls, the banks are reset and their clocks gated.
 5. ``pwr_sc_on`` falls and ``pwr_sleep_ack`` rises.
 
-Wake runs them backwards after ``pwr_sc_good`` rises, with the bank clocks released while their reset is held, and the cache empty.
+Wake runs them backwards once ``pwr_sc_good`` is high in a sample taken at the second ``clk`` edge after ``pwr_sc_on`` rises or later, with the bank clocks released while their reset is held, and the cache empty.
 
 RTL freeze
 ----------
@@ -699,6 +699,10 @@ The self-checking testbench drives ``ssc_top`` from the interface specification 
      - each reset alone in mid-traffic, then an access at the first cycle the interface allows; ``rst_n`` with two fills outstanding; PROT_EN unchanged by a CTRL write refused during ``rst_n``
    * - ``+test=sleep``
      - sleep and wake with dirty lines, a sleep request in an open region, flushes after two fills; ``pwr_sleep_ack`` held cycle-exactly to the flush's last writeback and to the closing of the ports
+   * - ``+test=wake_rail`` (with ``sleep`` in one run, ``+test=sleep,wake_rail``)
+     - the regulator switching ``VDD_SC`` off after a sleep in which it kept the rail up: a quarter cycle after the wake request, half a cycle after ``pwr_sleep_ack`` rises with the request already low, and at quarter-cycle steps from two cycles before to one cycle after the request; the rail kept up through a short sleep; ``rst_n`` while asleep. In every run, the ports, the outputs behind the clamps and ``pwr_sleep_ack`` are checked at each ``clk`` edge until ``pwr_sc_good`` is seen high after ``pwr_sc_on`` rose (design review row T1)
+   * - ``+test=hclk_registers``, ``+test=hclk_ready`` (with ``reset_hclk`` in one run, ``+test=reset_hclk,hclk_registers,hclk_ready``)
+     - CTRL with ``PROT_EN`` set and STATUS with each bit set, read back to back from the third ``hclk`` edge after ``hrst_n`` alone (row T2); ``hrst_n`` asserted from power-up, during the wait of a CTRL or TBL_CMD transfer and during either cycle of an ERROR response, at four phases of ``hclk``, with ``ahb_readyout`` and ``ahb_resp`` checked at both edges of ``hclk`` while it is low (row T3)
    * - ``+test=directed``
      - review rows R1 to R3 and S4, two stores to one word at one edge
    * - ``+test=returns`` (with ``directed`` in one run, ``+test=directed,returns``)

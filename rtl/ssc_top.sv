@@ -380,6 +380,7 @@ module ssc_top
   ssc_top_ahb u_ahb (
     .hclk         (hclk),
     .rst_n        (hrst_sync_n),
+    .async_rst_n  (hrst_n),
     .ahb_sel      (ahb_sel),
     .ahb_addr     (ahb_addr),
     .ahb_trans    (ahb_trans),

@@ -3,6 +3,7 @@ module ssc_top_ahb
 (
   input  logic                  hclk,
   input  logic                  rst_n,
+  input  logic                  async_rst_n,
 
   // AHB-Lite slave
   input  logic                  ahb_sel,
@@ -60,6 +61,8 @@ module ssc_top_ahb
 
   state_t                 state;
   state_t                 state_next;
+  logic                   readyout_state;
+  logic                   resp_state;
   logic                   ack_sync;
   logic                   prot_en_sync;
   logic                   clk_in_reset_sync;
@@ -90,43 +93,45 @@ module ssc_top_ahb
     .sync_out (ack_sync)
   );
 
+  // The level synchronisers take no reset, so that CTRL and STATUS show the clk
+  // side's levels from the first transfer after hrst_n.
   ssc_sync u_prot_en_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (prot_en),
     .sync_out (prot_en_sync)
   );
 
   ssc_sync u_clk_reset_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (clk_in_reset),
     .sync_out (clk_in_reset_sync)
   );
 
   ssc_sync u_asleep_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (asleep),
     .sync_out (asleep_sync)
   );
 
   ssc_sync u_overflow_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (overflow),
     .sync_out (overflow_sync)
   );
 
   ssc_sync u_smc_fault_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (smc_fault),
     .sync_out (smc_fault_sync)
   );
 
   // address phase decode
-  assign address_phase = ahb_sel & (ahb_trans == TRANS_NONSEQ || ahb_trans == TRANS_SEQ) & ahb_ready & ahb_readyout;
+  assign address_phase = ahb_sel & (ahb_trans == TRANS_NONSEQ || ahb_trans == TRANS_SEQ) & ahb_ready & readyout_state;
   assign reg_index = ahb_addr[4:2];
 
   always_comb begin
@@ -195,8 +200,8 @@ module ssc_top_ahb
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       state <= IDLE;
-      ahb_readyout <= 1'b1;
-      ahb_resp <= 1'b0;
+      readyout_state <= 1'b1;
+      resp_state <= 1'b0;
       ahb_rdata <= '0;
       write_pending <= 1'b0;
       write_reg <= '0;
@@ -205,8 +210,8 @@ module ssc_top_ahb
       guard <= '0;
     end else begin
       state <= state_next;
-      ahb_readyout <= (state_next == IDLE) | (state_next == ERROR2);
-      ahb_resp <= (state_next == ERROR1) | (state_next == ERROR2);
+      readyout_state <= (state_next == IDLE) | (state_next == ERROR2);
+      resp_state <= (state_next == ERROR1) | (state_next == ERROR2);
       write_pending <= address_phase & ~access_error & ahb_write & (state_next == IDLE);
       if (address_phase) begin
         write_reg <= reg_index;
@@ -224,6 +229,11 @@ module ssc_top_ahb
       end
     end
   end
+
+  // The raw hrst_n forces the response at once, since the synchronised reset
+  // reaches the registers only at the third hclk edge. It reaches no register.
+  assign ahb_readyout = readyout_state | ~async_rst_n;
+  assign ahb_resp = resp_state & async_rst_n;
 
   // software registers
   always_ff @(posedge hclk) begin

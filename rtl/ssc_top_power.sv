@@ -68,7 +68,8 @@ module ssc_top_power
         end
       end
       WAKE_POWER: begin
-        if (sc_good) begin
+        // the synchroniser's first two samples of the state may predate the rise of pwr_sc_on
+        if (sc_good && step >= 3'd2) begin
           state_next = WAKE_CLOCK;
         end
       end

@@ -33,8 +33,8 @@ reason = "the regulator's power-good comes without a clock and enters the power 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.cmd_req", "u_fault_detector.cmd_ack", "u_fault_detector.prot_en", "u_power.sleep_ack", "u_region.ret_overflow", "u_region.ret_smc_fault"]
-reason = "levels between clk and hclk: the table command's request and acknowledge of a four-phase handshake, and PROT_EN and the STATUS bits read over AHB, each through a two-flop synchroniser in the receiving clock"
+from = ["u_ahb.cmd_req", "u_fault_detector.cmd_ack", "u_fault_detector.prot_en", "clk_in_reset", "u_power.sleep_ack", "u_region.ret_overflow", "u_region.ret_smc_fault"]
+reason = "levels between clk and hclk: the table command's request and acknowledge of a four-phase handshake, and PROT_EN and the four STATUS bits (CLK_RESET, ASLEEP, OVERFLOW, SMC_FAULT) read over AHB, each through a two-flop synchroniser in the receiving clock; the synchronisers of PROT_EN and STATUS take no reset (interface specification, AHB registers)"
 
 [[crossing]]
 scheme = "reset"
@@ -46,12 +46,7 @@ reason = "rst_n is asserted without a clock and released through a two-flop rese
 scheme = "reset"
 from = ["hrst_n"]
 to = ["u_hrst_clk_sync.stage1", "u_hrst_sync.stage1"]
-reason = "hrst_n is asserted without a clock and released through a two-flop reset synchroniser in each of hclk and clk (interface specification, Resets)"
-
-[[crossing]]
-scheme = "reset"
-from = ["clk_in_reset"]
-reason = "the clk side's reset state, set by clk's synchronised reset, is synchronised into hclk so that a configuration write during it ends with ERROR (interface specification, AHB registers)"
+reason = "hrst_n is asserted without a clock and released through a two-flop reset synchroniser in each of hclk and clk; it also forces ahb_readyout high and ahb_resp low through one gate each, which reach no register (interface specification, Resets)"
 
 [[crossing]]
 scheme = "qualified"
