@@ -149,12 +149,31 @@ the absolute 800 MHz budgets at 1.111 ns the load-store inputs read +54.5
 ps, the load-store outputs +5.1 ps and the L2 link +36.2 ps (run 16: +17.1,
 +101.0 and -10.1 ps).
 
-After sign-off, on the same build: ``make handoff`` and ``make
-check-views`` (every view read back; the top's port paths within 3.9 ps of
+After sign-off, on the working build: ``make handoff`` (111 files and the
+manifest, commit d7e9388, tree clean) and ``make check-views`` (every view read back; the top's port paths within 3.9 ps of
 sign-off), ``make check-views-bad``, ``make exit`` (5 of 5 criteria: static
 drop 2.556% on ``VSS`` at 800 MHz and 2.845% at 900 MHz, as in run 16, with
 grade power 142.3 mW; supply LVS; the power cycle; the bump view), ``make
 bench-four-state`` (18 passed).
+
+Clean-clone build with the release bars
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release`` then ran in a clean
+clone of commit d7e9388 (the sources above with this record and the
+renewed ``runs/signoff.csv``), with an empty ``build``. It took 55 minutes
+(21:49 to 22:45 UTC).
+
+* The final DEF and netlists of both levels are byte for byte those of the
+  working build, and the GDS of both levels have the same stream digest
+  without their dates.
+* ``ssc_bank`` and ``ssc_bank_900``: SIGNOFF PASS, 29 passed each;
+  ``ssc_top`` and ``ssc_top_900``: SIGNOFF PASS, 30 passed each. Each
+  judged ``record`` against the committed file and passed it (36 of 36
+  items at the top, 35 of 35 at the bank). ``lock`` was not applicable
+  there, since the clone lies where the specification's lock folder is not
+  found; it passed in the working build.
+* The project's checks passed 2 of 2 with the same figures.
 
 What failed or was not done
 ---------------------------
@@ -166,8 +185,8 @@ What failed or was not done
   latency out of its comparison. ``ahb_readyout`` and ``ahb_resp`` now have
   one, so their register paths are no longer compared with sign-off there;
   sign-off times them in every mode and corner.
-* The four whole runs recorded their figures (``--record``), so record was
-  not judged against the earlier file. No release build from a clean clone
-  was made, and no tag was set.
+* The working build's four whole runs recorded their figures
+  (``--record``), so record was judged only in the clean-clone build. No
+  tag was set.
 * ``make model`` was not run again: the protocol models do not cover the
   changed logic, and no model file changed.

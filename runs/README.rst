@@ -261,7 +261,7 @@ the router's markers, and the deck's result follows in brackets.
      - 48,403 (64%)
    * - `17 <17_top_faults.rst>`_
      - ssc_bank, rebuilt from the same sources, equal to record 16's, whole runs of ``ssc_bank`` and ``ssc_bank_900``
-     - whole sign-off runs, PASS
+     - whole sign-off runs, PASS; again with the release bars in a clean clone
      - 0 (+120.5 at 800 MHz, +64.9 at 900 MHz)
      - 0
      - +4.5
@@ -270,7 +270,7 @@ the router's markers, and the deck's result follows in brackets.
      - 5,831 (55.9%)
    * - `17 <17_top_faults.rst>`_
      - ssc_top, three faults of the RTL mended, laid out anew at 1.111 ns, whole runs of ``ssc_top`` and ``ssc_top_900``
-     - whole sign-off runs, PASS
+     - whole sign-off runs, PASS; again with the release bars in a clean clone
      - 0 (+120.8 at 800 MHz, +58.4 at 900 MHz)
      - 0
      - +14.0
@@ -283,7 +283,8 @@ alone: its rows are those of the whole runs of all four configurations on
 the layouts of record 17 (commit 99ea155), in which only the top's rows
 changed from record 16's. Later whole runs are held to it within 2%. The
 release runs of records 13, 14, 15 and 16 (the release build of commit
-8adc4fc) matched the file of their commit.
+8adc4fc) and the clean-clone runs of record 17 (commit d7e9388) matched the
+file of their commit.
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
