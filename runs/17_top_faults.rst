@@ -175,6 +175,10 @@ renewed ``runs/signoff.csv``), with an empty ``build``. It took 55 minutes
   found; it passed in the working build.
 * The project's checks passed 2 of 2 with the same figures.
 
+CI (``.ci/run``, which calls ``make ci``) passed in a clean clone of commit
+e33f682 with an empty ``HOME``: 5 passed, 0 failed (bench 16 of 16 items at
+the top and 15 of 15 at the bank, mutants and coverage at both levels).
+
 What failed or was not done
 ---------------------------
 
