@@ -700,7 +700,7 @@ The self-checking testbench drives ``ssc_top`` from the interface specification 
    * - ``+test=sleep``
      - sleep and wake with dirty lines, a sleep request in an open region, flushes after two fills; ``pwr_sleep_ack`` held cycle-exactly to the flush's last writeback and to the closing of the ports
    * - ``+test=wake_rail`` (with ``sleep`` in one run, ``+test=sleep,wake_rail``)
-     - the regulator switching ``VDD_SC`` off after a sleep in which it kept the rail up: a quarter cycle after the wake request, half a cycle after ``pwr_sleep_ack`` rises with the request already low, and at quarter-cycle steps from two cycles before to one cycle after the request; the rail kept up through a short sleep; ``rst_n`` while asleep. In every run, the ports, the outputs behind the clamps and ``pwr_sleep_ack`` are checked at each ``clk`` edge until ``pwr_sc_good`` is seen high after ``pwr_sc_on`` rose (design review row T1)
+     - the regulator switching ``VDD_SC`` off after a sleep in which it kept the rail up: a quarter cycle after the wake request, half a cycle after ``pwr_sleep_ack`` rises with the request already low, at quarter-cycle steps from two cycles before to one cycle after the request, and 1.05 to 1.95 cycles after the edge that raises ``pwr_sc_on``; the rail kept up through a short sleep; ``rst_n`` while asleep. In every run, the ports, the outputs behind the clamps and ``pwr_sleep_ack`` are checked at each ``clk`` edge until ``pwr_sc_good`` is seen high after ``pwr_sc_on`` rose (design review row T1)
    * - ``+test=hclk_registers``, ``+test=hclk_ready`` (with ``reset_hclk`` in one run, ``+test=reset_hclk,hclk_registers,hclk_ready``)
      - CTRL with ``PROT_EN`` set and STATUS with each bit set, read back to back from the third ``hclk`` edge after ``hrst_n`` alone (row T2); ``hrst_n`` asserted from power-up, during the wait of a CTRL or TBL_CMD transfer and during either cycle of an ERROR response, at four phases of ``hclk``, with ``ahb_readyout`` and ``ahb_resp`` checked at both edges of ``hclk`` while it is low (row T3)
    * - ``+test=directed``

@@ -64,6 +64,17 @@
       $display("%0d regulator: VDD_SC off at %0.3f ns", cycle, $realtime);
   endfunction
 
+  // Allowed while pwr_sc_on is high, up to two cycles after the edge that raised it. The regulator may see
+  // the rise a cycle late, and its pwr_sc_good may take a further cycle to reach the synchronizer.
+  function automatic void rail_off_unseen(realtime rise);
+    require(pwr_sc_on === 1'b1 && $realtime < rise + 2.0 * clk_period_ns,
+            "VDD_SC switched off before the regulator can have seen pwr_sc_on rise");
+    pwr_sc_good = 1'b0;
+    if (trace)
+      $display("%0d regulator: VDD_SC off at %0.3f ns, %0.2f cycles after pwr_sc_on rose", cycle, $realtime,
+               ($realtime - rise) / clk_period_ns);
+  endfunction
+
   // Called while pwr_sc_on is low. The rail comes back a quarter cycle off the clk edge, so that neither
   // simulator orders it against the synchronizer's sample.
   task automatic rail_on_after_rise(int cycles = RAIL_RETURN_CYCLES);
@@ -204,6 +215,44 @@
     end
   endtask
 
+  // Rail kept up through the sleep and switched off between the first and second edges after pwr_sc_on
+  // rises, so that only the sample at the first edge sees it high. It comes back 20 cycles later.
+  task automatic wake_rail_late_drop();
+    real         offsets [5] = '{1.05, 1.25, 1.5, 1.75, 1.95};
+    addr_queue_t words;
+    realtime     rise;
+    int          waited;
+
+    foreach (offsets[point]) begin
+      commit_words(30 + point, words);
+      regulator_scripted = 1'b1;
+      pwr_sleep_req = 1'b1;
+      wait_asleep();
+      tick(10);
+      require(pwr_sc_on === 1'b0 && pwr_sc_good === 1'b1, "asleep with the rail kept up");
+      pwr_sleep_req = 1'b0;
+
+      // pwr_sc_on rose at the clk edge half a cycle before
+      waited = 0;
+      while (pwr_sc_on !== 1'b1) begin
+        tick();
+        if (++waited > 100) begin
+          fail("pwr_sc_on does not rise for the wake");
+          return;
+        end
+      end
+      rise = $realtime - clk_period_ns / 2.0;
+
+      #((offsets[point] - 0.5) * clk_period_ns);
+      rail_off_unseen(rise);
+      #(real'(RAIL_RETURN_CYCLES) * clk_period_ns);
+      pwr_sc_good = 1'b1;
+      wait_awake();
+      regulator_scripted = 1'b0;
+      check_words(words);
+    end
+  endtask
+
   // a regulator that never switches the rail off
   task automatic wake_rail_kept_up();
     addr_queue_t words;
@@ -274,6 +323,10 @@
     if (case_wanted("sweep")) begin
       wake_rail_sweep();
       expected += 13;
+    end
+    if (case_wanted("late_rail")) begin
+      wake_rail_late_drop();
+      expected += 5;
     end
     if (case_wanted("rail_up")) begin
       wake_rail_kept_up();
