@@ -254,8 +254,8 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - the ``func`` and ``shift`` figures of each grade configuration equal those of the level's own configuration on the same layout (run record 16)
    * - T1
      - high
-     - On wake the sequencer took the synchronized ``pwr_sc_good`` in the first cycle of ``WAKE_POWER``, while the synchronizer still held samples from before ``pwr_sc_on`` rose. A regulator that kept ``VDD_SC`` up through sleep and switched it off just after the wake request (or just after ``pwr_sleep_ack`` rose, with the request already low) saw the clamps and bank resets released and every ``ready`` high about eight cycles after ``pwr_sc_on`` rose, with ``VDD_SC`` off.
-     - ``WAKE_POWER`` takes ``pwr_sc_good`` only from its third cycle, so only samples from the second ``clk`` edge after the rise count. After ``rst_n`` the sequencer takes the sample of the reset's last edge, with ``pwr_sc_on`` held high through the reset's four cycles (integration notes, Resets and power-up).
+     - On wake the sequencer took the synchronized ``pwr_sc_good`` in the first cycle of ``WAKE_POWER``, while the synchronizer still held samples from before ``pwr_sc_on`` rose. A regulator that kept ``VDD_SC`` up through sleep and switched it off just after the wake request (or just after ``pwr_sleep_ack`` rose, with the request already low) saw the clamps and bank resets released and every ``ready`` high about eight cycles after ``pwr_sc_on`` rose, with ``VDD_SC`` off. The same held for a sample taken at the first ``clk`` edge after the rise, which can come before the regulator sees ``pwr_sc_on`` high within the port budgets.
+     - ``WAKE_POWER`` takes ``pwr_sc_good`` only from its fourth cycle, when the synchronizer's output is the sample of the second ``clk`` edge after the rise, so no earlier sample counts. After ``rst_n`` the sequencer takes the sample of the reset's last edge, with ``pwr_sc_on`` held high through the reset's four cycles (integration notes, Resets and power-up).
      - ``+test=wake_rail``
    * - T2
      - medium

@@ -68,8 +68,9 @@ module ssc_top_power
         end
       end
       WAKE_POWER: begin
-        // the synchroniser's first two samples of the state may predate the rise of pwr_sc_on
-        if (sc_good && step >= 3'd2) begin
+        // sc_good at step n is the pin's sample at the (n - 1)th edge after pwr_sc_on rose, and the
+        // regulator may still see pwr_sc_on low at the first, so samples count from the second
+        if (sc_good && step >= 3'd3) begin
           state_next = WAKE_CLOCK;
         end
       end
