@@ -27,3 +27,5 @@ utl::info FLW 942 "$after pins over the slew limit after the repair"
 if {$after > 0} {
   utl::warn FLW 943 "$after pins are still over the slew limit"
 }
+
+source [file join [file dirname [info script]] bank_clock.tcl]

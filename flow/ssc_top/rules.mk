@@ -43,7 +43,8 @@ TOP_STAGE_INPUTS := 1_synth:flow/ssc_top/config.mk 1_synth:$(TOP_BANK_LEF) 1_syn
   3_5_place_dp:flow/ssc_top/place_repair.tcl 3_5_place_dp:flow/common/write_placed.tcl \
   4_1_cts:flow/ssc_top/clock_tree.tcl 4_1_cts:flow/ssc_top/clock_repair.tcl \
   5_1_grt:flow/ssc_top/route_layers.tcl 5_1_grt:flow/ssc_top/route_repair.tcl 5_1_grt:tools/top_route.tcl \
-  5_2_route:flow/ssc_top/routed_repair.tcl 5_2_route:tools/top_routed.tcl
+  5_2_route:flow/ssc_top/routed_repair.tcl 5_2_route:tools/top_routed.tcl \
+  5_2_route:flow/ssc_top/bank_clock.tcl
 TOP_STAGES := $(sort $(foreach pair,$(TOP_STAGE_INPUTS),$(firstword $(subst :, ,$(pair)))))
 TOP_HOOKS := $(sort $(foreach pair,$(filter-out 1_synth:%,$(TOP_STAGE_INPUTS)),$(CURDIR)/$(lastword $(subst :, ,$(pair)))))
 
