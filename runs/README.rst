@@ -277,14 +277,23 @@ the router's markers, and the deck's result follows in brackets.
      - 1
      - 0 (deck passed)
      - 48,564 (64%)
+   * - `18 <18_wake_sample.rst>`_
+     - ssc_top, the wake's ``pwr_sc_good`` sample mended, laid out anew at 1.111 ns, bank clock entries sized on routed wires, whole runs of ``ssc_top`` and ``ssc_top_900`` (the bank as in record 17)
+     - whole sign-off runs, PASS; again with the release bars in a clean clone
+     - 0 (+83.0 at 800 MHz, +6.2 at 900 MHz)
+     - 0
+     - +13.8
+     - 10 edges, each with free tracks
+     - 0 (deck passed)
+     - 48,659 (64%)
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 alone: its rows are those of the whole runs of all four configurations on
-the layouts of record 17 (commit 99ea155), in which only the top's rows
-changed from record 16's. Later whole runs are held to it within 2%. The
+the layouts of record 18 (commit 6154531), in which only the top's rows
+changed from record 17's. Later whole runs are held to it within 2%. The
 release runs of records 13, 14, 15 and 16 (the release build of commit
-8adc4fc) and the clean-clone runs of record 17 (commit d7e9388) matched the
-file of their commit.
+8adc4fc) and the clean-clone runs of records 17 (commit d7e9388) and 18
+matched the file of their commit.
 
 The project checks of CI were each seen to fail on a planted fault, as
 `03 <03_checks_on_bad_inputs.rst>`_ records.
