@@ -171,6 +171,27 @@ ps, the load-store outputs +131.2 ps and the L2 link -56.4 ps (run 17:
 +54.5, +5.1 and +36.2 ps). The L2 figure is the path from
 ``l2_fill_valid`` above, and it is not met.
 
+Clean-clone build with the release bars
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release`` then ran in a clean
+clone of commit 7443dbe (the sources above with this record and the renewed
+``runs/signoff.csv``), with an empty ``build``, from 02:43 to 03:32 UTC.
+
+* The final DEF and netlists of both levels are byte for byte those of the
+  working build, and KLayout's layout comparison finds the GDS of both
+  levels equal.
+* ``ssc_bank`` and ``ssc_bank_900``: SIGNOFF PASS, 29 passed each;
+  ``ssc_top`` and ``ssc_top_900``: SIGNOFF PASS, 30 passed each. Each
+  judged ``record`` against the committed file and passed it (36 of 36
+  items at the top, 35 of 35 at the bank). ``lock`` was not applicable
+  there, since the clone lies where the specification's lock folder is not
+  found; it passed in the working build.
+* The project's checks passed 2 of 2 with the same figures.
+
+CI (``.ci/run``, which calls ``make ci``) passed in a clean clone of commit
+6154531 with an empty ``HOME``: 5 passed, 0 failed.
+
 What failed or was not done
 ---------------------------
 
