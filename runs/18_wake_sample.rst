@@ -189,8 +189,9 @@ clone of commit 7443dbe (the sources above with this record and the renewed
   found; it passed in the working build.
 * The project's checks passed 2 of 2 with the same figures.
 
-CI (``.ci/run``, which calls ``make ci``) passed in a clean clone of commit
-6154531 with an empty ``HOME``: 5 passed, 0 failed.
+CI (``.ci/run``, which calls ``make ci``) passed in clean clones of commits
+6154531 and b14c22d with an empty ``HOME``: 5 passed, 0 failed each (the
+second in 662 s).
 
 What failed or was not done
 ---------------------------
