@@ -449,6 +449,8 @@ The SRAM and table clock pins are hung on the register tree after it is built, b
 
 The top's tree balances each bank's clock pin by the longest clock-tree path of the bank's timing view. The timing model writes that path as the latency to the bank's latest clock sink, an SRAM clock pin, which at SS is about 35 ps longer than the mean latency to the bank's port registers, so the banks were clocked early. The bank's view script therefore rewrites that table with the mean latency of the port registers, at each input slew of the table. The tree builder then lines each bank up with the latest of the top's registers rather than their mean, which leaves the banks' port registers about 8 ps after the top's mean at SS. The builder lines the banks up with each other only to within about 12 ps, so after detailed routing each bank's clock gate and the buffers between the gate and the bank's clock pin are sized on extracted wires to bring its entry towards the earliest bank's at SS, and their nets are routed again.
 
+The top's repairs after global routing estimate the wires from the extraction rules. The kit's per-layer values take no account of the clock nets' non-default wires (double width and spacing), so they read the top's tree late by an amount that differs from branch to branch, and hold repair would pad paths into the later branches for skew that extraction does not find. On the bank's smaller tree that error is nearly the same at every register, and its flow keeps the kit's values.
+
 The project's flat clock check (``make check-clock-levels``) measures both targets across the levels. Run 12 and the release build (run 13) give its figures.
 Protocol models
 ---------------
