@@ -86,19 +86,19 @@ ssc_top,bench_saturation_idle_write_buffer,1126
 ssc_top,bench_saturation_model_branches_max,16
 ssc_top,bench_saturation_model_forks,15
 ssc_top,bench_second_misses,57
-ssc_top,cell_area_um2,4551.02
+ssc_top,cell_area_um2,4453.4
 ssc_top,core_area_um2,75483.8
 ssc_top,die_area_um2,76098
 ssc_top,excepted_endpoints,1714
 ssc_top,exceptions,21
-ssc_top,hold_slack_ns,0.013819
+ssc_top,hold_slack_ns,0.013594
 ssc_top,max_delays_ns,5.25
 ssc_top,period_ns,1.25
-ssc_top,power_mw,127.752
-ssc_top,setup_slack_ns,0.083018
+ssc_top,power_mw,127.667
+ssc_top,setup_slack_ns,0.157523
 ssc_top,synth_cells,22482
 ssc_top,timed_endpoints,25107
-ssc_top,wire_length_um,768875
+ssc_top,wire_length_um,766574
 ssc_top_900,bench_accesses_per_cycle,4
 ssc_top_900,bench_fill_overlap_cycles,28
 ssc_top_900,bench_load_hit_max_cycles,6
@@ -120,16 +120,16 @@ ssc_top_900,bench_saturation_idle_write_buffer,1126
 ssc_top_900,bench_saturation_model_branches_max,16
 ssc_top_900,bench_saturation_model_forks,15
 ssc_top_900,bench_second_misses,57
-ssc_top_900,cell_area_um2,4551.02
+ssc_top_900,cell_area_um2,4453.4
 ssc_top_900,core_area_um2,75483.8
 ssc_top_900,die_area_um2,76098
 ssc_top_900,excepted_endpoints,3112
 ssc_top_900,exceptions,21
-ssc_top_900,hold_slack_ns,0.013819
+ssc_top_900,hold_slack_ns,0.013594
 ssc_top_900,max_delays_ns,6.361
 ssc_top_900,period_ns,1.25
-ssc_top_900,power_mw,127.752
-ssc_top_900,setup_slack_ns,0.006218
+ssc_top_900,power_mw,127.667
+ssc_top_900,setup_slack_ns,0.041778
 ssc_top_900,synth_cells,22482
 ssc_top_900,timed_endpoints,39730
-ssc_top_900,wire_length_um,768875
+ssc_top_900,wire_length_um,766574
