@@ -286,11 +286,20 @@ the router's markers, and the deck's result follows in brackets.
      - 10 edges, each with free tracks
      - 0 (deck passed)
      - 48,659 (64%)
+   * - `19 <19_route_estimates.rst>`_
+     - ssc_top, global-route estimates from the extraction rules, laid out again from global routing, whole runs of ``ssc_top`` and ``ssc_top_900`` (the bank as in record 17)
+     - whole sign-off runs, PASS; again with the release bars in a clean clone
+     - 0 (+157.5 at 800 MHz, +41.8 at 900 MHz)
+     - 0
+     - +13.6
+     - 17 edges, each with free tracks
+     - 0 (deck passed)
+     - 48,561 (64%)
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 alone: its rows are those of the whole runs of all four configurations on
-the layouts of record 18 (commit 6154531), in which only the top's rows
-changed from record 17's. Later whole runs are held to it within 2%. The
+the layouts of record 19 (commit c6ca870), in which only the top's rows
+changed from record 18's. Later whole runs are held to it within 2%. The
 release runs of records 13, 14, 15 and 16 (the release build of commit
 8adc4fc) and the clean-clone runs of records 17 (commit d7e9388) and 18
 matched the file of their commit.
