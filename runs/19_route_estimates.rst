@@ -155,6 +155,25 @@ sign-off at SS and within 3.0 ps at TT and FF, in every mode),
 cycle; the bump view) and ``make bench-four-state`` (18 passed, 0 failed)
 passed. The grade's power is 142.6 mW with the four banks.
 
+Clean-clone build with the release bars
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release`` then ran in a clean
+clone of commit dd81e66 (the sources above with this record, the picture
+and the renewed ``runs/signoff.csv``), with an empty ``build``, from 06:02
+to 06:55 UTC.
+
+* The final DEF and netlists of both levels are byte for byte those of the
+  working build, and KLayout's layout comparison finds the GDS of both
+  levels equal.
+* ``ssc_bank`` and ``ssc_bank_900``: SIGNOFF PASS, 29 passed each;
+  ``ssc_top`` and ``ssc_top_900``: SIGNOFF PASS, 30 passed each. Each
+  judged ``record`` against the committed file and passed it (36 of 36
+  items at the top, 35 of 35 at the bank). ``lock`` was not applicable
+  there, since the clone lies where the specification's lock folder is not
+  found; it passed in the working build.
+* The project's checks passed 2 of 2 with the same figures.
+
 What failed or was not done
 ---------------------------
 
