@@ -32,7 +32,7 @@ export CHECKS_CELLS CHECKS_MODELS
 CHECKS_BANK_RTL := rtl/ssc_pkg.sv $(sort $(wildcard rtl/ssc_bank*.sv)) rtl/ssc_ram_256x64.sv rtl/ssc_ram_64x28.sv rtl/ssc_clock_gate.sv
 CHECKS_TOP_RTL := rtl/ssc_pkg.sv $(filter-out rtl/ssc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: checks checks-bad path-classes check-clamps check-clamps-bad check-flat-timing-900 check-flat-timing-900-bad check-power-cycle check-power-cycle-bad \
+.PHONY: checks checks-bad path-classes input-padding check-clamps check-clamps-bad check-flat-timing-900 check-flat-timing-900-bad check-power-cycle check-power-cycle-bad \
   check-reset-x check-reset-x-bad check-vt check-vt-bad check-scan check-scan-bank check-scan-top \
   check-scan-small check-scan-bad checks-layout checks-layout-bad check-flat-timing check-flat-timing-bad \
   check-clock-levels check-clock-levels-bad check-supply-lvs check-supply-lvs-bad check-channels check-channels-bad
@@ -185,6 +185,7 @@ session_mode = $(patsubst %_$(call session_corner,$(1)),%,$(1))
 session_sdc = constraints/ssc_top_$(patsubst func_900,func,$(call session_mode,$(1))).sdc
 session_period = $(if $(filter func_900,$(call session_mode,$(1))),CLK_PERIOD=$(GRADE_CLK_PERIOD))
 GRADE_CLK_PERIOD := 1111
+FLAT_SCRIPT := checks/flat_timing.tcl
 
 flat_session = rm -f $(2)/$(1).tsv $(2)/$(1).rpt; \
   $(call session_period,$(1)) FLAT_MODE=$(call session_mode,$(1)) FLAT_CORNER=$(call session_corner,$(1)) \
@@ -195,7 +196,7 @@ flat_session = rm -f $(2)/$(1).tsv $(2)/$(1).rpt; \
   FLAT_BANK_SPEF=$(3) FLAT_SDC=$(call session_sdc,$(1)) \
   FLAT_UNREGISTERED='clk rst_n scan_en scan_in* scan_out*' FLAT_PATHS=3 \
   FLAT_TABLE=$(2)/$(1).tsv FLAT_REPORT=$(2)/$(1).rpt \
-  $(CROSS_TIMER) -no_splash -threads $(CROSS_THREADS) -exit checks/flat_timing.tcl > $(2)/$(1).log 2>&1 \
+  $(CROSS_TIMER) -no_splash -threads $(CROSS_THREADS) -exit $(FLAT_SCRIPT) > $(2)/$(1).log 2>&1 \
   || { echo "flat session $(1) stopped:"; grep -i "error" $(2)/$(1).log | tail -3; }
 bank_spef = $(CROSS_BANK_SIGNOFF)/parasitics/$(call session_corner,$(1)).spef
 
@@ -246,6 +247,24 @@ path-classes: $(CROSS_LIBERTY_SS) $(CROSS_LIBERTY_FF)
 	@$(foreach session,func_SS func_900_SS,export FLAT_CLASSES=$(CHECKS_DIR)/classes/$(session).classes.tsv; \
 	  $(call flat_session,$(session),$(CHECKS_DIR)/classes,$(call bank_spef,$(session)));)
 	@python3 checks/path_classes.py $(CHECKS_DIR)/classes/func_SS.classes.tsv $(CHECKS_DIR)/classes/func_900_SS.classes.tsv
+
+# hold padding on the input paths, for the run records
+# Setup at both grades (func_SS, func_900_SS) and hold at FF (func_FF), with
+# the full reports of the worst paths into PADDING_ENDPOINTS (leaf pins of the flat design, named as
+# the netlist writes them).
+PADDING_ENDPOINTS ?=
+input-padding: FLAT_SCRIPT := checks/input_padding.tcl
+input-padding: $(CROSS_LIBERTY_SS) $(CROSS_LIBERTY_FF)
+	@mkdir -p $(CHECKS_DIR)/padding
+	@rm -f $(CHECKS_DIR)/padding/*.txt $(CHECKS_DIR)/padding/*.rpt
+	@$(foreach session,func_SS func_900_SS func_FF,export PADDING_TABLE=$(CHECKS_DIR)/padding/$(session).txt \
+	  PADDING_REPORT=$(CHECKS_DIR)/padding/$(session).paths.rpt PADDING_ENDPOINTS='$(PADDING_ENDPOINTS)'; \
+	  $(call flat_session,$(session),$(CHECKS_DIR)/padding,$(call bank_spef,$(session)));)
+	@for session in func_SS func_900_SS func_FF; do \
+	  tail -1 $(CHECKS_DIR)/padding/$$session.txt 2>/dev/null | grep -qx end \
+	    || { echo "input-padding: session $$session gave no table, see $(CHECKS_DIR)/padding/$$session.log"; exit 1; }; \
+	  cat $(CHECKS_DIR)/padding/$$session.txt; \
+	done
 
 # clock skew and insertion across the levels, against the specification
 CLOCK_CHECK = python3 checks/clock_levels.py --views SS=$(CROSS_BANK_VIEW_SS) FF=$(CROSS_BANK_VIEW_FF)
