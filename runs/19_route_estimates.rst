@@ -1,11 +1,13 @@
 19: the top's global-route estimates from the extraction rules
-=============================================================
+==============================================================
 
 Run 18's top layout read -56.4 ps on the L2 link against the absolute
 800 MHz budget of 560 ps at 1.111 ns (``make path-classes``), where release
 2.0 listed -10.1 ps and run 17 gave +36.2 ps. Its worst path, from the input
 ``l2_fill_valid`` to ``u_l2_arbiter.fill_data[191]``, also set the 900 MHz
-grade's setup slack (+6.2 ps), and carried nine hold buffers. This run found
+grade's setup slack (+6.2 ps), and ran through eleven buffers that hold
+repair had inserted, three on the valid's branch and eight after the fill
+data's input mux. This run found
 why, mended the top's flow, laid the top out again from global routing and
 signed off all four configurations.
 
@@ -14,9 +16,9 @@ The cause
 
 The eight hold buffers after the fill data's input mux serve the hold path
 from the input ``l2_fill_data[191]``, whose minimum input delay is 0 from
-the mean clock arrival. After extraction that path met hold by +73.8 ps at
-FF with 8 buffers worth about 100 ps, so most of the padding was not
-needed. Three buffers came from the repair after the clock tree and five
+the mean clock arrival. After extraction that path met hold by +77.8 ps at
+FF in the flat design with 8 buffers worth 100 ps, so most of the padding
+was not needed. Three buffers came from the repair after the clock tree and five
 from the repair after global routing.
 
 A session on the database after the clock tree, with the flow's SDC, both
@@ -73,6 +75,174 @@ the absolute budget and failed the project's clock check (30.6 ps between
 the top's and the banks' port registers at SS, against 30 ps). The bank's
 flow was therefore left as it is; the specification's Clock trees section
 says so.
+
+Input paths before and after the mend
+-------------------------------------
+
+``make input-padding`` (commit 724d1c2) on the layouts of both runs, each
+rebuilt from its sources (run 18 from commit 29d845c, run 19 from this
+run's) and timed flat on the extraction of sign-off's timing check
+(``signoff run --only timing`` of each top, and of the bank of run 16;
+their worst slacks equal those of the whole runs: setup +157.5 ps and hold
++13.6 ps in run 19, +83.0 and +13.8 ps in run 18, +120.5 and +4.5 ps in
+the bank), gives for every class of inputs, all of which have a minimum input delay
+of 0: the hold buffers in the fan-out of the class's inputs up to the first
+registers, the worst hold slack at FF, the median over the inputs of each
+input's worst hold slack at FF, and the worst setup slack at SS in
+``func_900`` against the grade's budgets:
+
+.. code-block:: text
+
+   class       inputs  hold buffers        worst hold     median hold   setup, func_900
+                       run 18  run 19    run 18  run 19  run 18  run 19  run 18  run 19
+   load-store     338     804     131      24.0    21.3    76.0    38.3    96.3    77.5
+   retire           2      16       0      77.3    38.5    78.0    38.6   125.0   210.4
+   L2             262    1969    1152      40.6    22.5    60.8    44.2     5.8    80.0
+   AHB             52       4       5      13.9    13.8    28.2    28.3   552.8   549.8
+   scan            11      18       6      53.2    29.1   169.2   172.8    59.5    55.2
+   power            1       0       0     120.7   137.9   120.7   137.9   195.8   174.1
+   top, all     3,709 hold buffers in run 18, 1,697 in run 19
+
+The padding fell for every class that the tree's late branches serve: the
+load-store inputs by 673 buffers, the L2 inputs by 817. ``make
+path-classes`` on the same two layouts gave the figures of the table below
+(L2 link -56.4 and +17.8 ps against the absolute budget at 1.111 ns).
+
+The worst L2 path at 900 MHz before the mend (run 18, flat, ``func_900``
+at SS; clock tree lines left out):
+
+.. code-block:: text
+
+   Startpoint: l2_fill_valid (input port clocked by clk)
+   Endpoint: u_l2_arbiter.fill_data[191]$_DFFE_PP_
+      0.0018    0.4730 ^ u_l2_arbiter.stage_data[183]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      0.4978    0.9708 v input external delay
+      0.0181    0.9912 v input312/Y (BUFx3_ASAP7_75t_SL)
+      0.0185    1.0098 v _34346_/Y (AND2x4_ASAP7_75t_SL)
+      0.0170    1.0268 v hold18742/Y (BUFx3_ASAP7_75t_SL)
+      0.0162    1.0430 v hold18743/Y (BUFx3_ASAP7_75t_SL)
+      0.0315    1.0745 v hold18744/Y (BUFx2_ASAP7_75t_R)
+      0.0119    1.0863 ^ _34347_/Y (INVx3_ASAP7_75t_SL)
+      0.0208    1.1071 ^ rebuffer10029/Y (BUFx3_ASAP7_75t_SL)
+      0.0199    1.1270 v rebuffer21685/Y (INVx4_ASAP7_75t_SL)
+      0.0372    1.1642 v rebuffer21688/Y (BUFx2_ASAP7_75t_L)
+      0.0485    1.2127 v _36388_/Y (AO32x1_ASAP7_75t_R)
+      0.0310    1.2437 v hold16524/Y (BUFx2_ASAP7_75t_R)
+      0.0283    1.2720 v hold16525/Y (BUFx2_ASAP7_75t_R)
+      0.0283    1.3003 v hold16526/Y (BUFx2_ASAP7_75t_R)
+      0.0394    1.3397 v hold18430/Y (BUFx4_ASAP7_75t_R)
+      0.0409    1.3806 v hold18431/Y (BUFx4_ASAP7_75t_R)
+      0.0301    1.4107 v hold18432/Y (BUFx2_ASAP7_75t_R)
+      0.0286    1.4392 v hold20111/Y (BUFx2_ASAP7_75t_R)
+      0.0217    1.4609 v hold21160/Y (BUFx2_ASAP7_75t_L)
+                1.4609   data arrival time
+      0.0004    1.5177 ^ u_l2_arbiter.fill_data[191]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                1.4667   data required time
+                0.0058   slack (MET)
+
+and after it (run 19):
+
+.. code-block:: text
+
+   Startpoint: l2_fill_valid (input port clocked by clk)
+   Endpoint: u_l2_arbiter.fill_data[154]$_DFFE_PP_
+      0.0016    0.4748 ^ u_request_xbar.req_data[102]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      0.4978    0.9726 v input external delay
+      0.0410    1.0156 v input312/Y (BUFx4_ASAP7_75t_R)
+      0.0313    1.0469 v _34346_/Y (AND2x6_ASAP7_75t_L)
+      0.0340    1.0809 v hold17433/Y (BUFx2_ASAP7_75t_R)
+      0.0216    1.1025 v rebuffer10029/Y (BUFx6f_ASAP7_75t_SL)
+      0.0362    1.1388 v rebuffer10036/Y (BUFx3_ASAP7_75t_SL)
+      0.0278    1.1666 v rebuffer10037/Y (BUFx12f_ASAP7_75t_SL)
+      0.0506    1.2172 v _36351_/Y (AO32x1_ASAP7_75t_R)
+      0.0310    1.2482 v hold16446/Y (BUFx2_ASAP7_75t_R)
+      0.0281    1.2763 v hold16447/Y (BUFx2_ASAP7_75t_R)
+      0.0390    1.3153 v hold16448/Y (BUFx4_ASAP7_75t_R)
+      0.0409    1.3563 v hold17423/Y (BUFx4_ASAP7_75t_R)
+      0.0301    1.3863 v hold17818/Y (BUFx2_ASAP7_75t_R)
+                1.3864   data arrival time
+      0.0009    1.5184 ^ u_l2_arbiter.fill_data[154]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                1.4664   data required time
+                0.0800   slack (MET)
+
+In run 19 the path into ``fill_data[191]`` reads +159.1 ps in the same
+session, and the path into ``fill_data[154]`` read +91.7 ps in run 18. Hold
+at FF of the same endpoints, flat, from the fill data inputs:
+
+.. code-block:: text
+
+   endpoint                      run 18                run 19
+   u_l2_arbiter.fill_data[191]   +77.8 ps, 8 buffers   +48.0 ps, 5 buffers
+   u_l2_arbiter.fill_data[154]   +49.7 ps, 6 buffers   +45.8 ps, 5 buffers
+
+The hold path into ``fill_data[191]`` at FF, before:
+
+.. code-block:: text
+
+      0.0011    0.2305 ^ u_return1.entry[145]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      0.0000    0.2305 v input external delay
+      0.0016    0.2320 v l2_fill_data[191] (in)
+      0.0134    0.2454 v input154/Y (BUFx2_ASAP7_75t_R)
+      0.0132    0.2586 v _36388_/Y (AO32x1_ASAP7_75t_R)
+      0.0116    0.2702 v hold16524/Y (BUFx2_ASAP7_75t_R)
+      0.0114    0.2816 v hold16525/Y (BUFx2_ASAP7_75t_R)
+      0.0114    0.2929 v hold16526/Y (BUFx2_ASAP7_75t_R)
+      0.0161    0.3090 v hold18430/Y (BUFx4_ASAP7_75t_R)
+      0.0165    0.3256 v hold18431/Y (BUFx4_ASAP7_75t_R)
+      0.0120    0.3375 v hold18432/Y (BUFx2_ASAP7_75t_R)
+      0.0115    0.3490 v hold20111/Y (BUFx2_ASAP7_75t_R)
+      0.0097    0.3588 v hold21160/Y (BUFx2_ASAP7_75t_L)
+                0.3588   data arrival time
+      0.0007    0.2663 ^ u_l2_arbiter.fill_data[191]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                0.2810   data required time
+                0.0778   slack (MET)
+
+and after:
+
+.. code-block:: text
+
+      0.0011    0.2317 ^ clk_in_reset$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+      0.0000    0.2317 v input external delay
+      0.0016    0.2333 v l2_fill_data[191] (in)
+      0.0135    0.2468 v input154/Y (BUFx2_ASAP7_75t_R)
+      0.0134    0.2602 v _36388_/Y (AO32x1_ASAP7_75t_R)
+      0.0117    0.2719 v hold16524/Y (BUFx2_ASAP7_75t_R)
+      0.0113    0.2833 v hold16525/Y (BUFx2_ASAP7_75t_R)
+      0.0160    0.2992 v hold16526/Y (BUFx4_ASAP7_75t_R)
+      0.0165    0.3158 v hold17261/Y (BUFx4_ASAP7_75t_R)
+      0.0120    0.3278 v hold17848/Y (BUFx2_ASAP7_75t_R)
+                0.3278   data arrival time
+      0.0006    0.2654 ^ u_l2_arbiter.fill_data[191]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                0.2799   data required time
+                0.0480   slack (MET)
+
+What padding is left
+--------------------
+
+The L2 arbiter's fill data registers are clocked about 34 ps after the
+register that the input delays count from (0.2654 against 0.2317 ns in the
+hold path above), so with the clock uncertainty, the hold time and the
+repair's margin of 15 ps each fill data input needs about three buffers.
+The repair after the clock tree inserted those three: on placement
+estimates the tree's clock at the top's registers reads -10.2 to +2.7 ps
+against extraction of the final layout at FF (median -3.1 ps, standard
+deviation 1.8 ps, 4,136 clock pins), so that repair does not pad for skew
+that extraction does not find, and its path into ``fill_data[191]`` read
++18.5 ps after it.
+
+The other two buffers into ``fill_data[191]``, and the larger third one,
+come from the repair after global routing. A session that repeats its
+steps on the database after the clock tree (the stage's SDC, both corners,
+global routing with the flow's layer settings, estimates from the
+extraction rules, the same repair commands and margins) inserted 695 hold
+buffers, against 696 in the flow, and read that path at +12.2 ps before
+the hold repair and +45.4 ps after it: a deficit of 2.8 ps against the
+margin was met with about 33 ps. The median of the L2 inputs' hold slack
+at FF, +44.2 ps, shows the same overshoot on most fill data bits. It is
+listed below; every figure of the run meets its target with it.
+
+The scripts of these layout-tool sessions, and of the one on the cause
+above, are not kept in the tree; ``make input-padding`` is.
 
 .. image:: ../flow/ssc_top/routed.png
    :width: 600
@@ -174,10 +344,18 @@ to 06:55 UTC.
   found; it passed in the working build.
 * The project's checks passed 2 of 2 with the same figures.
 
+CI (``.ci/run``, which runs ``make ci``) passed in a clean clone of commit
+3af8625 with an empty ``HOME``: 5 passed, 0 failed.
+
 What failed or was not done
 ---------------------------
 
 * The trial of the rules in the bank's flow, above, was not taken.
+* The repair after global routing still pads the L2 fill data inputs past
+  its margin (median hold slack +44.2 ps at FF, 1,152 hold buffers in the
+  fan-out of the L2 inputs). On the worst L2 path, into
+  ``fill_data[154]``, the two buffers that it added take 71 ps at SS; the
+  link meets the absolute budget at 1.111 ns by +17.8 ps with them.
 * The working build's four runs recorded their figures (``--record``), so
   record was judged only in the clean-clone build.
 * ``make model`` was not run again: no model file changed.
