@@ -103,8 +103,9 @@ input's worst hold slack at FF, and the worst setup slack at SS in
    power            1       0       0     120.7   137.9   120.7   137.9   195.8   174.1
    top, all     3,709 hold buffers in run 18, 1,697 in run 19
 
-The padding fell for every class that the tree's late branches serve: the
-load-store inputs by 673 buffers, the L2 inputs by 817. ``make
+The padding fell for every class on ``clk``: by 673 buffers for the
+load-store inputs and by 817 for the L2 inputs. The AHB inputs, on
+``hclk``, carry 5 against 4. ``make
 path-classes`` on the same two layouts gave the figures of the table below
 (L2 link -56.4 and +17.8 ps against the absolute budget at 1.111 ns).
 
