@@ -346,7 +346,9 @@ to 06:55 UTC.
 * The project's checks passed 2 of 2 with the same figures.
 
 CI (``.ci/run``, which runs ``make ci``) passed in a clean clone of commit
-3af8625 with an empty ``HOME``: 5 passed, 0 failed.
+3af8625 with an empty ``HOME``: 5 passed, 0 failed; and again in one of
+commit 67d47d4, with ``make input-padding`` and the section on the input
+paths: 5 passed, 0 failed.
 
 What failed or was not done
 ---------------------------
